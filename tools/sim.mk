@@ -19,7 +19,8 @@ SIM_MODELS = $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(SIM_KIT)/sg13g
 gate_sim = $(PIN) poppy sim -nospecify +define+FUNCTIONAL --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
 	--seed $(SIM_SEED) $(SIM_MODELS) $(1) > $(2) 2>&1; echo "exit status $$?" >> $(2)
 
-.PHONY: simchecks sim_netlist reset_x scan_shift bist_run idle_power
+.PHONY: simchecks sim_netlist reset_x scan_shift bist_run idle_power FORCE
+FORCE:
 
 simchecks:
 	@status=0; \
@@ -31,11 +32,17 @@ simchecks:
 # final netlist, written again whenever the final layout changes or is missing
 sim_netlist: $(SIM_DIR)/final.v
 
-$(SIM_DIR)/final.v: $(if $(wildcard $(SIM_FINAL_DEF)),$(SIM_FINAL_DEF),FORCE) signoff/checks/final_netlist.tcl
+# the layout is read as it stands and never rebuilt from here, so the checks can run beside the flow
+$(SIM_DIR)/final.v: FORCE
 	@mkdir -p $(@D)
-	@rm -f $@
-	@DEF=$(SIM_FINAL_DEF) NETLIST=$@ ROOT=$(ROOT) $(PIN) openroad -no_init -exit signoff/checks/final_netlist.tcl \
-		> $(SIM_DIR)/final_netlist.log 2>&1 || echo "sim_netlist: no netlist from $(SIM_FINAL_DEF)"
+	@test -f $(SIM_FINAL_DEF) || echo "sim_netlist: no final layout $(SIM_FINAL_DEF)"
+	@sha256sum $(SIM_FINAL_DEF) signoff/checks/final_netlist.tcl 2>/dev/null | cut -c1-64 > $@.hash.new
+	@if test -f $@ && cmp -s $@.hash.new $@.hash; then rm -f $@.hash.new; else \
+		rm -f $@ $@.hash; \
+		DEF=$(SIM_FINAL_DEF) NETLIST=$@ ROOT=$(ROOT) $(PIN) openroad -no_init -exit signoff/checks/final_netlist.tcl \
+			> $(SIM_DIR)/final_netlist.log 2>&1 && mv $@.hash.new $@.hash || \
+			echo "sim_netlist: no netlist from $(SIM_FINAL_DEF)"; \
+	fi
 
 # no control output unknown after reset, synthesized and final netlists
 reset_x: $(SIM_DIR)/final.v
@@ -64,16 +71,20 @@ bist_run: $(SIM_DIR)/final.v
 SIM_POWER_DIR := $(SIM_DIR)/idle_power
 SIM_BENCH := -f $(SIM_POWER_DIR)/bench.f signoff/checks/power_window.sv --top power_window
 
+# plusargs of the idle runs alone, such as +idle_gate_open for a bad input
+IDLE_POWER_ARGS ?=
+
 idle_power: $(SIM_DIR)/final.v
 	@rm -rf $(SIM_POWER_DIR)
 	@mkdir -p $(SIM_POWER_DIR)
 	@tclsh signoff/checks/bench_files.tcl $(SIM_DESIGN) > $(SIM_POWER_DIR)/bench.f || true
 	@for window in idle workload; do \
-		$(call gate_sim,$(SIM_DIR)/final.v $(SIM_BENCH) +test=$$window,$(SIM_POWER_DIR)/$${window}_first.log); \
+		args=; [ $$window = idle ] && args="$(IDLE_POWER_ARGS)"; \
+		$(call gate_sim,$(SIM_DIR)/final.v $(SIM_BENCH) +test=$$window $$args,$(SIM_POWER_DIR)/$${window}_first.log); \
 		tclsh signoff/checks/activity_window.tcl $$window $(SIM_POWER_DIR)/$${window}_first.log \
 			> $(SIM_POWER_DIR)/$$window.window || continue; \
 		read from to < $(SIM_POWER_DIR)/$$window.window; \
-		$(call gate_sim,$(SIM_DIR)/final.v $(SIM_BENCH) +test=$$window --activity $(SIM_POWER_DIR)/$$window.saif \
+		$(call gate_sim,$(SIM_DIR)/final.v $(SIM_BENCH) +test=$$window $$args --activity $(SIM_POWER_DIR)/$$window.saif \
 			--activity-scope power_window.bench.dut --activity-from $$from -timeout $$to,$(SIM_POWER_DIR)/$$window.log); \
 	done
 	@DEF=$(SIM_FINAL_DEF) SPEF=$(wildcard $(SIM_FINAL_SPEF)) WORK=$(SIM_POWER_DIR) ROOT=$(ROOT) $(PIN) \
