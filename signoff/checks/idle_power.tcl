@@ -27,11 +27,18 @@ proc marks {text window} {
 set power [dict create]
 foreach line [split [read_text $work/power.txt] \n] {
     set entry {^(idle|workload) duration_ns (\S+) pins (\d+) covered_pct (\S+)$}
+    set analysis {^(idle|workload) analysis pins (\d+) simulated_pct (\S+) clock_pins (\d+) clock_simulated (\d+)$}
     if {[regexp $entry $line -> window duration pins covered]} {
         dict set power $window duration $duration
         dict set power $window covered $covered
+    } elseif {[regexp $analysis $line -> window pins simulated clock_pins clock_simulated]} {
+        dict set power $window simulated $simulated
+        dict set power $window clock_pins $clock_pins
+        dict set power $window clock_simulated $clock_simulated
     } elseif {[regexp {^parasitics (.+)$} $line -> parasitics]} {
         puts "idle_power: parasitics $parasitics"
+    } elseif {[regexp {^error (.+)$} $line -> error]} {
+        lappend failures $error
     }
 }
 
@@ -62,6 +69,22 @@ foreach window {idle workload} {
         lappend failures "$window activity reaches only $covered% of the pins"
     }
 
+    # every clock network pin at its simulated activity
+    if {![dict exists $power $window clock_pins]} {
+        lappend failures "no origin of the $window pin activities"
+        continue
+    }
+    set simulated [dict get $power $window simulated]
+    if {$simulated < 95.0} {
+        lappend failures "the analysis takes only $simulated% of the $window pin activities from the simulation"
+    }
+    set clock_pins [dict get $power $window clock_pins]
+    set clock_simulated [dict get $power $window clock_simulated]
+    if {$clock_pins == 0 || $clock_simulated != $clock_pins} {
+        lappend failures "$window: [expr {$clock_pins - $clock_simulated}] of $clock_pins clock network pins take no\
+            simulated activity"
+    }
+
     set report [read_text $work/${window}_power.json]
     if {[catch {json::json2dict $report} groups]} {
         lappend failures "no $window power report"
@@ -77,12 +100,40 @@ foreach window {idle workload} {
         lappend failures "$window power report lacks a group"
         continue
     }
+
+    # standard cells by clock structure
+    set cells [dict create]
+    foreach line [split [read_text $work/${window}_breakdown.txt] \n] {
+        if {[regexp {^group (\S+) cells (\d+) active (\d+) mw (\S+)$} $line -> part count active milliwatts]} {
+            dict set cells $part [list $count $active $milliwatts]
+        }
+    }
+    set parts {trunk leaves gates gated_trees ungated_registers gated_registers other_registers combinational leakage}
+    set sum 0.0
+    foreach part $parts {
+        if {![dict exists $cells $part]} break
+        set sum [expr {$sum + [lindex [dict get $cells $part] 2]}]
+    }
+    if {![dict exists $cells $part]} {
+        lappend failures "$window breakdown lacks the group $part"
+        continue
+    }
     dict with rows {
         dict set standard $window [expr {$Total - $Macro - $Pad}]
+        if {abs($sum - 1e3 * ($Total - $Macro - $Pad)) > 0.01 * $sum} {
+            lappend failures [format "the %s breakdown sums to %.3f mW, not to the report's %.3f mW" $window $sum \
+                [expr {1e3 * ($Total - $Macro - $Pad)}]]
+        }
         puts [format "idle_power: %s from %.3f to %.3f us, standard cells %.3f mW (sequential %.3f, combinational\
             %.3f, clock %.3f), SRAMs %.3f mW, pads %.3f mW" $window [expr {$from / 1e6}] [expr {$to / 1e6}] \
             [expr {1e3 * ($Total - $Macro - $Pad)}] [expr {1e3 * $Sequential}] [expr {1e3 * $Combinational}] \
             [expr {1e3 * $Clock}] [expr {1e3 * $Macro}] [expr {1e3 * $Pad}]]
+    }
+    if {$window eq "idle"} {
+        foreach part $parts {
+            lassign [dict get $cells $part] count active milliwatts
+            puts [format "idle_power: idle %-17s %6d cells, %6d with power, %7.3f mW" $part $count $active $milliwatts]
+        }
     }
 }
 
