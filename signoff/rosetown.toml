@@ -20,12 +20,14 @@ sdc = ["constraints/shift.sdc"]
 name = "bist"
 sdc = ["constraints/bist.sdc"]
 
-# kit macros
+# kit macros, simulated by the bench's model so that a run can inject SRAM faults
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+model = ["tb/sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/sram_models.sv"]
 
 # pad timing views
 [[corner]]
