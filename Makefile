@@ -122,13 +122,18 @@ $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_2_route.hash
 # last timing and routing repairs on the routed database
 eco: $(FLOW_DIR)/6_eco.odb $(FLOW_DIR)/6_eco.rpt
 
-$(FLOW_DIR)/6_eco.hash: FORCE $(FLOW_DIR)/5_2_route.odb flow/eco.tcl flow/clock_trunks.tcl flow/hold_padding.tcl \
-		$(TIMING_FILES)
-	$(call content_hash,$(LAYOUT_VERSION))
+$(FLOW_DIR)/6_eco.hash: FORCE $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/5_2_route.spef flow/eco.tcl flow/clock_trunks.tcl \
+		flow/hold_padding.tcl flow/parasitics.tcl flow/trunk_tapers.tcl $(TIMING_FILES) $(wildcard tools/eco_hook.tcl)
+	$(call content_hash,$(LAYOUT_VERSION) $(TAPER_LIMIT_UM))
 
 $(FLOW_DIR)/6_eco.odb: $(FLOW_DIR)/6_eco.hash
-	$(call layout,flow/eco.tcl,$(FLOW_DIR)/6_eco.log)
+	TAPER_LIMIT_UM=$(TAPER_LIMIT_UM) $(call layout,flow/eco.tcl,$(FLOW_DIR)/6_eco.log)
 	$(call dropped_trunk_rules,$(FLOW_DIR)/6_eco.log) || { rm -f $@; exit 1; }
+
+# extraction as sign-off makes it, from a routed stage's DEF
+$(FLOW_DIR)/%.spef: $(FLOW_DIR)/%.odb flow/extract.tcl
+	DEF=$(FLOW_DIR)/$*.def SPEF=$@ $(PIN) openroad -no_init -threads $(THREADS) -exit flow/extract.tcl \
+		> $(FLOW_DIR)/$*_extract.log 2>&1 || { rm -f $@; exit 1; }
 
 # names of the final layout that sign-off reads
 $(FLOW_DIR)/6_final.def: $(FLOW_DIR)/6_eco.odb flow/final.tcl flow/port_pins.tcl flow/escape_names.tcl
@@ -144,11 +149,11 @@ $(FLOW_DIR)/3_place.rpt: $(FLOW_DIR)/3_3_place.odb flow/report.tcl $(TIMING_FILE
 $(FLOW_DIR)/4_cts.rpt: $(FLOW_DIR)/4_cts.odb flow/report.tcl $(TIMING_FILES)
 	STAGE=4_cts PARASITICS=placement $(call layout,flow/report.tcl,$@)
 
-$(FLOW_DIR)/5_route.rpt: $(FLOW_DIR)/5_2_route.odb flow/report.tcl $(TIMING_FILES)
-	STAGE=5_2_route PARASITICS=extracted $(call layout,flow/report.tcl,$@)
+$(FLOW_DIR)/5_route.rpt: $(FLOW_DIR)/5_2_route.spef flow/report.tcl flow/parasitics.tcl $(TIMING_FILES)
+	STAGE=5_2_route PARASITICS=signoff $(call layout,flow/report.tcl,$@)
 
-$(FLOW_DIR)/6_eco.rpt: $(FLOW_DIR)/6_eco.odb flow/report.tcl $(TIMING_FILES)
-	STAGE=6_eco PARASITICS=extracted $(call layout,flow/report.tcl,$@)
+$(FLOW_DIR)/6_eco.rpt: $(FLOW_DIR)/6_eco.spef flow/report.tcl flow/parasitics.tcl $(TIMING_FILES)
+	STAGE=6_eco PARASITICS=signoff $(call layout,flow/report.tcl,$@)
 
 # pictures
 $(FLOW_DIR)/3_place.png: $(FLOW_DIR)/3_3_place.odb flow/picture.tcl

@@ -531,7 +531,9 @@ Between fills the clocks run and no slice arrives, and standard-cell power must 
    * - spy and list SRAMs with their read registers
      - the SRAM is accessed or its collar is active
 
-In idle only the capture register, the FIFO pointers and synchronizers, ``slice_ctrl``, the ``tx_clk`` divider, the TAP and the ungated clock nets toggle. Idle power is measured on the final netlist over the idle window of the testbench's ``+test=idle`` run, and peak power over the ``+test=workload`` run. The SRAM Liberty models give no leakage and a fixed energy for each access, so SRAM power in both figures is an estimate. It lies outside the 15% budget, which counts standard cells only.
+In idle only the capture register, the FIFO pointers and synchronizers, ``slice_ctrl``, the ``tx_clk`` divider, the TAP and the ungated clock nets toggle.
+
+The ungated part of the clock tree, from the ``core_clk`` pad to the gates and to the ungated registers, runs at full rate in idle, so it is kept short. The tree is built with up to 800 um between its cells. With 150 um the tree builder padded every shallow branch ahead of its gate to the latency of the deepest gated branch (3.6 ns), which put 759 cells ahead of the gates. After the tree is built, timing repair may neither resize nor buffer a clock net, since that would grow the ungated part again. Clock gates at the far ends of long tree wires get a buffer of their own, which keeps their clock pins under 150 ps of slew at the typical corner. Idle power is measured on the final netlist over the idle window of the testbench's ``+test=idle`` run, and peak power over the ``+test=workload`` run. The SRAM Liberty models give no leakage and a fixed energy for each access, so SRAM power in both figures is an estimate. It lies outside the 15% budget, which counts standard cells only.
 
 Floorplan
 ---------
@@ -617,7 +619,7 @@ The SRAMs block Metal1 to Metal4 and Metal5 runs east to west, so no signal can 
                           south pads (clocks, test, TAP, rx at the west end)
    west pads: rx, VDD/VSS pair               east pads: tx, two VDD/VSS pairs
 
-SRAMs are placed R0 or MX only, not rotated, with the pin edge facing its logic. A lane tile is its SRAM with the lane's logic in a band at the pin edge, running from the core edge to the spine and wider than the SRAM. At ten lanes each column holds five lane tiles, and the east column also holds the list tile. The columns are at least as wide as their widest SRAM (596.48 um west, 784.48 um east), which leaves at most 579 um for the spine before halos. The two spy SRAMs of a strip take 1,568.96 um of the 1,960 um core width, which leaves up to 391 um for the central gap. The gaps are aligned with the spine and carry the north inputs, the south clock and test pins, the ``core_clk`` trunk and the BIST bus. Tile heights, the spine width and the place of the list tile follow the trial placement.
+SRAMs are placed R0 or MX only, not rotated, with the pin edge facing its logic. The east and west ends of the SRAMs keep 40 um to the core edge with no cells, because the wires of the pads in front of an SRAM turn north or south there. A 10 um gap overflowed at the list SRAM. A lane tile is its SRAM with the lane's logic in a band at the pin edge, running from the core edge to the spine and wider than the SRAM. At ten lanes each column holds five lane tiles, and the east column also holds the list tile. The columns are at least as wide as their widest SRAM (596.48 um west, 784.48 um east), which leaves at most 579 um for the spine before halos. The two spy SRAMs of a strip take 1,568.96 um of the 1,960 um core width, which leaves up to 391 um for the central gap. The gaps are aligned with the spine and carry the north inputs, the south clock and test pins, the ``core_clk`` trunk and the BIST bus. Tile heights, the spine width and the place of the list tile follow the trial placement.
 
 Signals route on Metal1 to Metal5. TopMetal1 and TopMetal2 carry power only.
 
@@ -765,3 +767,54 @@ The first synthesis at ``NUM_LANES`` = 10 is counted unit by unit. ``NUM_LANES``
      - 61.3%
 
 The clock tree, hold repair and the input delay cells add about seven points of utilization. Ten lanes miss 62% already at placement, and nine miss it once the tree and hold repair are in. ``NUM_LANES`` is therefore 8, with 105,482 standard cells after the clock tree. A slice takes eight passes, so the latency bound is 34 cycles, and 13 SRAMs are used.
+
+Verification
+------------
+
+The testbench drives the pins of ``rosetown`` and checks every list, readback frame, counter and pin timing against the reference model in ``model/``. A run is selected by its ``+test=`` plusarg and ends in BENCH PASS or BENCH FAIL. The SRAM macros are simulated by the testbench's own model of the kit's SRAM, which behaves as the kit's model unless a run injects a fault into one instance.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+
+   * - Run
+     - Shows
+   * - ``workload``
+     - 300 back-to-back workload slices, the throughput and the latency
+   * - ``idle``
+     - the idle stretch for idle power, and traffic before and after it
+   * - ``config``
+     - every register of every lane, reads and writes between slices, dropped reads and packets
+   * - ``sorter``
+     - local maxima, ties, plateaus, clamping to 0 and 4095, and the calibration sums
+   * - ``spy``
+     - record, freeze and playback of the spy buffer
+   * - ``resets``
+     - ``rst_n`` and ``tap_trst_n`` alone and together, resets with either clock stopped, and a test-mode reset with the start bit at 1
+   * - ``clocks``
+     - ``rx_clk`` up to 2% off half of ``core_clk``, at random phases
+   * - ``bist``
+     - memory BIST through the TAP, its start rules, and zeros in every lane SRAM afterwards
+   * - ``bist_faults``
+     - memory BIST twice with the three faults below injected, and a status that names exactly the failing SRAMs
+   * - ``test_mode``
+     - test mode with ``rx_clk`` stopped: packets taken on the rising edge of ``core_clk`` only, a reset with ``core_clk`` stopped throughout, and the return to functional mode without a reset
+   * - ``frames``
+     - cut, gapped and overlong frames, invalid packets and address wrap
+
+Each fault plusarg names part of the instance path without its brackets. The ``bist_faults`` run puts the stuck bit in the list buffer's SRAM (``u_list_buffer``), the coupling fault in lane 0 (``g_lane0``) and the write recovery fault in spy SRAM 0 (``g_sram0``).
+
+.. list-table:: Injected SRAM faults
+   :header-rows: 1
+
+   * - Plusarg
+     - Fault
+     - Found by
+   * - ``+sram_stuck``
+     - bit 17 of word 0x5A reads 1
+     - any read of that word
+   * - ``+sram_coupling``
+     - a 0-to-1 write of bit 5 at word 0xC3 sets bit 5 of word 0x3C
+     - the descending (r0, w1) element only
+   * - ``+sram_recovery``
+     - a read of word 0 in the cycle after a write to it returns the word from before the write
+     - the first read of the last element only

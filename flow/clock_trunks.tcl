@@ -59,3 +59,38 @@ proc check_clock_trunks {} {
     if {[llength $bare]} { error "[llength $bare] clock trunk nets without the rule clock_trunk: [lrange $bare 0 9]" }
     puts "clock trunks: [llength [clock_trunk_nets]] nets keep clock_trunk"
 }
+
+# every net and cell of the clock networks, gated branches included
+proc clock_network {} {
+    set block [ord::get_db_block]
+    set nets [dict create]
+    set cells [dict create]
+    foreach port {core_clk rx_clk tap_tck} {
+        set queue {}
+        foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+            set pad [$iterm getInst]
+            if {[string match sg13g2_IOPad* [[$pad getMaster] getName]]} { lappend queue [[$pad findITerm p2c] getNet] }
+        }
+        while {[llength $queue]} {
+            set queue [lassign $queue net]
+            if {$net eq "NULL" || [dict exists $nets [$net getName]]} continue
+            dict set nets [$net getName] $net
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                set pin [[$iterm getMTerm] getName]
+                set gate [regexp {^sg13g2_s?lgcp_} [$master getName]]
+                if {$gate && $pin ne "CLK"} continue
+                if {!$gate && ([$master isBlock] || [$master isSequential])} continue
+                if {[string match sg13g2_IOPad* [$master getName]]} continue
+                if {[regexp {^sg13g2_mux2_} [$master getName]] && $pin ni {A0 A1}} continue
+                dict set cells [$inst getName] $inst
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal]} { lappend queue [$output getNet] }
+                }
+            }
+        }
+    }
+    list [dict values $nets] [dict values $cells]
+}

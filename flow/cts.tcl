@@ -7,7 +7,9 @@ estimate_parasitics -placement
 # clock trees
 # the kit's fanout limit of 8 binds the clock cells too, so clusters hold eight sinks at most. The trees get no rule
 # of their own here, because the double-width rule goes on the ungated nets alone below
-clock_tree_synthesis -sink_clustering_size 8 -distance_between_buffers 150 -max_skew 0.3 -apply_ndr none
+# long hops between tree cells keep the ungated trunk short: at 150 um the tree took 5,709 cells and 3.6 ns of latency,
+# most of it in delay chains ahead of the clock gates, which run in idle; at 800 um it took 2,989 and 2.5 ns
+clock_tree_synthesis -sink_clustering_size 8 -distance_between_buffers 800 -max_skew 0.3 -apply_ndr none
 
 # constraints again behind the tree, with propagated clocks in every mode
 foreach mode {func shift bist} {
@@ -16,6 +18,24 @@ foreach mode {func shift bist} {
     set_propagated_clock [all_clocks]
 }
 set_mode func
+
+# clock gates at the far ends of long tree wires
+# the tree builder bounds slew at register pins alone, while sign-off holds every clock pin to 150 ps at the typical
+# corner, so a gate whose clock pin reads over 120 ps at the slow corner gets a buffer of its own beside it
+estimate_parasitics -placement
+set gate_feeds {}
+foreach pin [get_pins -hierarchical */CLK] {
+    set cell [get_cells -of_objects $pin]
+    if {![regexp {^sg13g2_s?lgcp_} [get_property $cell ref_name]]} continue
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew eq "INF" || $slew <= 0.12} continue
+    set location [lmap value [[[ord::get_db_block] findInst [get_full_name $cell]] getLocation] {
+        ord::dbu_to_microns $value
+    }]
+    lappend gate_feeds [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pin -location $location \
+        -buffer_name clock_gate_feed -net_name clock_gate_feed]
+}
+puts "clock gate feeds: [llength $gate_feeds] buffers"
 
 # clock trunks at twice the minimum width and spacing
 # every ungated net on a path from a clock pad through buffers, inverters and the test clock mux to the clock pin of
@@ -68,7 +88,14 @@ puts "input hold: [llength $delay_cells] delay cells"
 
 # sram read capture
 source $::env(ROOT)/flow/useful_skew.tcl
-delay_sram_captures 0.05 0.3 4
+delay_sram_captures 0.2 0.3 6
+
+# the tree is held as built
+# timing repair would otherwise resize and buffer clock nets for skew, which doubled the cells ahead of the gates
+lassign [clock_network] clock_nets clock_cells
+foreach net $clock_nets { $net setDoNotTouch 1 }
+foreach inst $clock_cells { $inst setDoNotTouch 1 }
+puts "clock network held: [llength $clock_nets] nets, [llength $clock_cells] cells"
 
 # setup, then hold at both corners
 estimate_parasitics -placement

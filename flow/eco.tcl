@@ -2,9 +2,14 @@ source $::env(ROOT)/flow/libraries.tcl
 
 read_db $::env(FLOW_DIR)/5_2_route.odb
 set clock_tree_built 1
+
+# sign-off's extraction of the routed layout, at its corners
+source $::env(ROOT)/flow/parasitics.tcl
+read_corner_parasitics $::env(FLOW_DIR)/5_2_route.spef
 source $::env(ROOT)/flow/modes.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-extract_parasitics -for_timing -ext_model_file $platform/IHP_rcx_patterns.rules
+set hook $::env(ROOT)/tools/eco_hook.tcl
+if {[file exists $hook]} { source $hook }
 
 # what is left to mend
 proc worst {delay} {
@@ -14,14 +19,26 @@ proc worst {delay} {
 }
 set setup [worst max]
 set hold [worst min]
+
+# slew and load limits, the pads' board loads aside
+proc electrical_violations {} {
+    sta::with_output_to_variable text { report_check_types -max_slew -max_capacitance -max_fanout -violators }
+    set count 0
+    foreach line [split $text \n] {
+        if {[string match *VIOLATED* $line] && ![string match */pad* $line]} { incr count }
+    }
+    return $count
+}
+set electrical [electrical_violations]
 drt::check_drc -output_file $::env(FLOW_DIR)/6_eco_drc_before.rpt
 set file [open $::env(FLOW_DIR)/6_eco_drc_before.rpt]
 set markers [regexp -all -line {^\s*violation type} [read $file]]
 close $file
-puts "before the eco: setup $setup ns, hold $hold ns, $markers router DRC violations"
+puts "before the eco: setup $setup ns, hold $hold ns, $electrical slew, load or fanout violations,\
+    $markers router DRC violations"
 
 # repair on extracted wires, then an incremental route of the nets it touched
-if {$setup < 0 || $hold < 0 || $markers > 0} {
+if {$setup < 0.05 || $hold < 0 || $electrical > 0 || $markers > 0} {
     remove_fillers
     global_route -start_incremental
 
@@ -56,6 +73,10 @@ if {$setup < 0 || $hold < 0 || $markers > 0} {
             set input [[$clock_driver getInst] findITerm A]
             set leaf [$input getNet]
             if {$leaf ne $root} {
+                # the tree is held as built, so the branch is released for this one edit
+                [$clock_driver getInst] setDoNotTouch 0
+                $leaf setDoNotTouch 0
+                $root setDoNotTouch 0
                 $input disconnect
                 $input connect $root
                 puts "tdo clock branch: [[$clock_driver getInst] getName] from [$root getName]"
@@ -65,6 +86,9 @@ if {$setup < 0 || $hold < 0 || $markers > 0} {
                     set cell [[lindex [$leaf getITerms] 0] getInst]
                     if {![string match sg13g2_buf_* [[$cell getMaster] getName]]} break
                     set next [[$cell findITerm A] getNet]
+                    $cell setDoNotTouch 0
+                    $leaf setDoNotTouch 0
+                    $next setDoNotTouch 0
                     odb::dbInst_destroy $cell
                     odb::dbNet_destroy $leaf
                     set leaf $next
@@ -72,8 +96,10 @@ if {$setup < 0 || $hold < 0 || $markers > 0} {
             }
         }
     }
-    repair_design
-    repair_timing -setup -setup_margin 0.02
+    # margins against sign-off's limits of 300 fF and the slew tables, and 100 ps of setup in hand, since rerouting the
+    # repaired nets took back up to 50 ps
+    repair_design -cap_margin 15 -slew_margin 10
+    repair_timing -setup -setup_margin 0.1
     source $::env(ROOT)/flow/hold_padding.tcl
     raise_sram_hold_margin
     repair_timing -hold -hold_margin 0.05
@@ -88,6 +114,10 @@ if {$setup < 0 || $hold < 0 || $markers > 0} {
         -verbose 1
     check_antennas
 }
+
+# clock trunk pin tapers
+source $::env(ROOT)/flow/trunk_tapers.tcl
+widen_trunk_tapers $::env(TAPER_LIMIT_UM)
 
 write_db $::env(FLOW_DIR)/6_eco.odb
 write_def $::env(FLOW_DIR)/6_eco.def

@@ -133,6 +133,10 @@ set core_top [ord::dbu_to_microns [$core yMax]]
 set edge 10.0
 set strip_band 80.0
 
+# the pads' wires turn north or south round the ends of the SRAMs that face them, so those ends keep a routing
+# channel to the core edge (10 um overflowed by the east pads in the first layouts)
+set side 40.0
+
 set lane_rams {}
 set wide_rams {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -166,10 +170,10 @@ lassign [master_size [lindex $spy_rams 0]] wide_width
 
 set north_y [expr {$core_top - $edge - $ram_height}]
 set south_y [expr {$core_bottom + $edge}]
-place_ram [lindex $spy_rams 0] [expr {$core_left + $edge}] $north_y R0
-place_ram [lindex $spy_rams 1] [expr {$core_right - $edge - $wide_width}] $north_y R0
-place_ram [lindex $spy_rams 2] [expr {$core_left + $edge}] $south_y MX
-place_ram [lindex $spy_rams 3] [expr {$core_right - $edge - $wide_width}] $south_y MX
+place_ram [lindex $spy_rams 0] [expr {$core_left + $side}] $north_y R0
+place_ram [lindex $spy_rams 1] [expr {$core_right - $side - $wide_width}] $north_y R0
+place_ram [lindex $spy_rams 2] [expr {$core_left + $side}] $south_y MX
+place_ram [lindex $spy_rams 3] [expr {$core_right - $side - $wide_width}] $south_y MX
 
 set column_bottom [expr {$south_y + $ram_height + $strip_band}]
 set column_top [expr {$north_y - $strip_band}]
@@ -182,7 +186,7 @@ set pitch [expr {($column_top - $column_bottom) / $west_count}]
 set slot 0
 foreach name $west_lanes {
     set top [expr {$column_top - $slot * $pitch}]
-    place_ram $name [expr {$core_left + $edge}] [expr {$top - $ram_height}] R0
+    place_ram $name [expr {$core_left + $side}] [expr {$top - $ram_height}] R0
     incr slot
 }
 
@@ -190,11 +194,11 @@ set pitch [expr {($column_top - $column_bottom) / ([llength $east_lanes] + 1)}]
 set slot 0
 foreach name $east_lanes {
     set top [expr {$column_top - $slot * $pitch}]
-    place_ram $name [expr {$core_right - $edge - $lane_width}] [expr {$top - $ram_height}] R0
+    place_ram $name [expr {$core_right - $side - $lane_width}] [expr {$top - $ram_height}] R0
     incr slot
 }
 set top [expr {$column_top - $slot * $pitch}]
-place_ram [lindex $list_rams 0] [expr {$core_right - $edge - $wide_width}] [expr {$top - $ram_height}] R0
+place_ram [lindex $list_rams 0] [expr {$core_right - $side - $wide_width}] [expr {$top - $ram_height}] R0
 
 # halos
 # rows are cut 6 um round each SRAM and 12 um along its pin edge, so that the pins keep a clear channel
@@ -211,9 +215,9 @@ foreach inst [[ord::get_db_block] getInsts] {
     } else {
         create_blockage -region [list $x0 $y1 $x1 [expr {$y1 + 12}]]
     }
-    # slivers between an SRAM and the core edge
-    if {$x0 - $core_left < 20} { create_blockage -region [list $core_left $y0 $x0 $y1] }
-    if {$core_right - $x1 < 20} { create_blockage -region [list $x1 $y0 $core_right $y1] }
+    # slivers and channels between an SRAM and the core edge
+    if {$x0 - $core_left <= $side} { create_blockage -region [list $core_left $y0 $x0 $y1] }
+    if {$core_right - $x1 <= $side} { create_blockage -region [list $x1 $y0 $core_right $y1] }
     if {$y0 - $core_bottom < 20} { create_blockage -region [list $x0 $core_bottom $x1 $y0] }
     if {$core_top - $y1 < 20} { create_blockage -region [list $x0 $y1 $x1 $core_top] }
 }

@@ -28,7 +28,7 @@ global_route -congestion_report_file $::env(FLOW_DIR)/5_1_congestion.rpt -allow_
 # repair on global routes
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design -cap_margin 10 -slew_margin 10
 repair_timing -setup -setup_margin 0.05
 source $::env(ROOT)/flow/hold_padding.tcl
 raise_sram_hold_margin

@@ -22,7 +22,13 @@ set slow_libraries [list \
     $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib \
     $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib]
 
+set typical_libraries [list \
+    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $kit/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+    $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib \
+    $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib]
+
 # the slow views are read last, so that a session without scenes times the slow corner
-foreach library [concat $fast_libraries $slow_libraries] {
+foreach library [concat $typical_libraries $fast_libraries $slow_libraries] {
     read_liberty $library
 }

@@ -3,8 +3,10 @@ foreach mode {func shift bist} {
     read_sdc -mode $mode $::env(ROOT)/constraints/$mode.sdc
 }
 foreach mode {func shift bist} {
-    define_scene ${mode}_slow -mode $mode -liberty $slow_libraries
-    define_scene ${mode}_fast -mode $mode -liberty $fast_libraries
+    foreach corner {slow fast} {
+        set parasitics [expr {[info exists ::corner_parasitics] ? [list -spef $corner] : {}}]
+        define_scene ${mode}_$corner -mode $mode -liberty [set ${corner}_libraries] {*}$parasitics
+    }
 }
 
 # behind the tree every mode's constraints are read again and its clocks propagated

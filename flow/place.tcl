@@ -5,7 +5,7 @@ source $::env(ROOT)/flow/modes.tcl
 
 # electrical repair, then legal rows
 estimate_parasitics -placement
-repair_design
+repair_design -cap_margin 10 -slew_margin 10
 detailed_placement
 
 # setup repair on placed wires, ahead of the clock tree

@@ -3,6 +3,10 @@ source $::env(ROOT)/flow/libraries.tcl
 set stage $::env(STAGE)
 read_db $::env(FLOW_DIR)/$stage.odb
 set clock_tree_built [expr {![string match 3_* $stage]}]
+if {$::env(PARASITICS) eq "signoff"} {
+    source $::env(ROOT)/flow/parasitics.tcl
+    read_corner_parasitics $::env(FLOW_DIR)/$stage.spef
+}
 source $::env(ROOT)/flow/modes.tcl
 
 switch $::env(PARASITICS) {
@@ -107,3 +111,23 @@ if {$clock_tree_built} {
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 check_setup -verbose
+
+# clock pins at the typical corner, where sign-off holds their slew to 150 ps
+if {$clock_tree_built} {
+    set parasitics [expr {[info exists ::corner_parasitics] ? {-spef typical} : {}}]
+    define_scene func_typical -mode func -liberty $typical_libraries {*}$parasitics
+    set over 0
+    set worst 0.0
+    set worst_pin ""
+    foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */A_CLK]] {
+        set slew [get_property $pin slew_max]
+        if {$slew eq "" || $slew eq "INF"} continue
+        if {$slew > 0.15} { incr over }
+        if {$slew > $worst} {
+            set worst $slew
+            set worst_pin [get_full_name $pin]
+        }
+    }
+    puts [format "clock pins at the typical corner: %d over 150 ps, worst %.0f ps at %s" $over [expr {$worst * 1000}] \
+        $worst_pin]
+}

@@ -59,7 +59,9 @@ proc delay_sram_captures {target room rounds} {
             set launched [worst_pin_slack [get_pins -of_objects [get_cells -of_objects $pins] \
                 -filter "direction == output"]]
             if {$launched ne "" && $launched < $room} continue
-            lappend added [insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $pins -buffer_name sram_capture_skew \
+            # sized for the leaf's load, since sign-off holds clock pins to 150 ps at the typical corner
+            set cell [expr {[llength $pins] <= 2 ? "sg13g2_buf_2" : "sg13g2_buf_4"}]
+            lappend added [insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name sram_capture_skew \
                 -net_name sram_capture_skew]
             incr moved
         }
