@@ -32,6 +32,7 @@ module list_buffer (
     logic         read_output_enable;
     logic         read_output_clock;
     logic         bist_active;
+    logic         collar_clock;
     logic         bist_enable;
     logic         bist_access;
     logic         bist_write;
@@ -133,10 +134,18 @@ module list_buffer (
         end
     end
 
+    // the collar's own gate, opened by the bus's mode bit as in the lanes
+    clock_gate u_collar_gate (
+        .clock      (clock),
+        .enable     (bist_bus[14] | bist_active),
+        .test_enable(scan_en),
+        .gated_clock(collar_clock)
+    );
+
     mbist_collar #(
         .WIDTH(64)
     ) u_collar (
-        .clock               (clock),
+        .clock               (collar_clock),
         .reset_n             (reset_n),
         .bist_bus            (bist_bus),
         .read_data           (read_register),

@@ -72,13 +72,34 @@ module spy_buffer (
     logic        read_output_enable;
     logic        read_output_clock;
     logic [3:0][63:0] read_register;
+    logic        control_busy;
+    logic        control_clock;
+
+    // control clock
+    // The control registers hold still unless a request, a recorded word, a playback, a read, an access or a BIST end
+    // is under way, or a pipeline register still differs from the value it loads next. The gate opens in every such
+    // cycle, so gating changes no register's value.
+    assign control_busy = (state_request != state) | (state == PLAYBACK) | record_valid | capturing | bist_done
+                        | play_loading | play_stage_a | play_stage_b | play_stage_c | play_valid
+                        | (play_index_a != play_timer[5:1]) | (play_index_b != play_index_a)
+                        | (play_index_c != play_index_b)
+                        | (|stream_access) | stream_write | (stream_address != {play_slot, play_timer[5:3]})
+                        | read_request | read_pending | (|read_access) | read_stage_b | read_stage_c | read_valid
+                        | (|clock_enable);
+
+    clock_gate u_control_clock_gate (
+        .clock      (clock),
+        .enable     (control_busy),
+        .test_enable(scan_en),
+        .gated_clock(control_clock)
+    );
 
     // spy state
     assign play_idle    = ~play_loading & ~play_stage_a & ~play_stage_b & ~play_stage_c;
     assign state_change = (state != PLAYBACK) | play_idle;
     assign empty_buffer = bist_done | (state_change & (state != RECORD) & (state_request == RECORD));
 
-    always_ff @(posedge clock or negedge reset_n) begin
+    always_ff @(posedge control_clock or negedge reset_n) begin
         if (!reset_n) begin
             state <= OFF;
         end else if (state_change) begin
@@ -95,7 +116,7 @@ module spy_buffer (
     assign slots_after_finish   = slots_recorded + 6'(record_finish);
     assign slices_recorded_next = slices_recorded + 16'(record_finish);
 
-    always_ff @(posedge clock or negedge reset_n) begin
+    always_ff @(posedge control_clock or negedge reset_n) begin
         if (!reset_n) begin
             capturing       <= 1'b0;
             record_slot     <= '0;
@@ -126,7 +147,7 @@ module spy_buffer (
     assign play_start = (state == PLAYBACK) & (state_request == PLAYBACK) & play_allow & (slots_recorded != 6'd0) & (~play_loading | (play_timer == 6'd63));
     assign play_issue = play_loading & ~play_timer[0];
 
-    always_ff @(posedge clock or negedge reset_n) begin
+    always_ff @(posedge control_clock or negedge reset_n) begin
         if (!reset_n) begin
             play_slot    <= '0;
             play_loading <= 1'b0;
@@ -160,7 +181,7 @@ module spy_buffer (
         read_access_next[read_sram] = read_issue;
     end
 
-    always_ff @(posedge clock or negedge reset_n) begin
+    always_ff @(posedge control_clock or negedge reset_n) begin
         if (!reset_n) begin
             stream_access     <= '0;
             stream_write      <= 1'b0;
@@ -203,6 +224,7 @@ module spy_buffer (
     for (genvar k = 0; k < 4; k++) begin : g_sram
         logic        sram_clock;
         logic        bist_active;
+        logic        collar_clock;
         logic        bist_enable;
         logic        bist_access;
         logic        bist_write;
@@ -244,10 +266,18 @@ module spy_buffer (
 
         assign read_register[k] = read_data_held;
 
+        // the collar's own gate, opened by the bus's mode bit as in the lanes
+        clock_gate u_collar_gate (
+            .clock      (clock),
+            .enable     (bist_bus[14] | bist_active),
+            .test_enable(scan_en),
+            .gated_clock(collar_clock)
+        );
+
         mbist_collar #(
             .WIDTH(64)
         ) u_collar (
-            .clock               (clock),
+            .clock               (collar_clock),
             .reset_n             (reset_n),
             .bist_bus            (bist_bus),
             .read_data           (read_data_held),
@@ -263,7 +293,7 @@ module spy_buffer (
     end
 
     // read pipelines
-    always_ff @(posedge clock or negedge reset_n) begin
+    always_ff @(posedge control_clock or negedge reset_n) begin
         if (!reset_n) begin
             play_stage_a <= 1'b0;
             play_stage_b <= 1'b0;
