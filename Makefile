@@ -178,12 +178,14 @@ $(FLOW_DIR)/7_2_sealed.gds: $(FLOW_DIR)/7_1_merged.gds
 	$(KLAYOUT_KIT) $(PIN) klayout -n sg13g2 -zz -r $(KLAYOUT_SCRIPTS)/sealring.py -rd width=$$die -rd height=$$die \
 		-rd input=$< -rd output=$@ > $(FLOW_DIR)/7_2_sealed.log 2>&1
 
-$(FLOW_DIR)/7_3_metal_fill.gds: $(FLOW_DIR)/7_2_sealed.gds
-	$(KLAYOUT_KIT) $(PIN) klayout -n sg13g2 -zz -r $(KLAYOUT_SCRIPTS)/filler.py -rd output_file=$@ -rd no_activ $< \
-		> $(FLOW_DIR)/7_3_metal_fill.log 2>&1
+$(FLOW_DIR)/7_3_fill.gds: $(FLOW_DIR)/7_2_sealed.gds flow/fill.py
+	$(PIN) python3 flow/fill.py $< $@ --threads $(THREADS) > $(FLOW_DIR)/7_3_fill.log 2>&1
 
-$(FLOW_DIR)/7_final.gds: $(FLOW_DIR)/7_3_metal_fill.gds flow/active_fill.py
-	$(PIN) python3 flow/active_fill.py $< $@ > $(FLOW_DIR)/7_final.log 2>&1
+# own density figures, so that a short fill stops ahead of the kit's deck
+$(FLOW_DIR)/7_final.gds: $(FLOW_DIR)/7_3_fill.gds flow/density_report.py
+	$(PIN) python3 flow/density_report.py $< --threads $(THREADS) --windows $(FLOW_DIR)/7_3_windows.txt \
+		> $(FLOW_DIR)/7_3_density.rpt 2>&1 || { tail -n 20 $(FLOW_DIR)/7_3_density.rpt; exit 1; }
+	cp $< $@
 
 # the kit's density rules on the filled layout
 $(FLOW_DIR)/7_density.txt: $(FLOW_DIR)/7_final.gds

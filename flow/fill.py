@@ -1,0 +1,188 @@
+import argparse
+import sys
+import time
+
+import klayout.db as db
+
+parser = argparse.ArgumentParser()
+parser.add_argument("source")
+parser.add_argument("target")
+parser.add_argument("--threads", type=int, default=3)
+parser.add_argument("--metal-density", type=float, default=0.45)
+arguments = parser.parse_args()
+
+layout = db.Layout()
+layout.read(arguments.source)
+top = layout.top_cells()[0]
+micron = round(1 / layout.dbu)
+
+
+def um(value):
+    return round(value * micron)
+
+
+def shapes(layer, datatype, cell=top):
+    index = layout.find_layer(layer, datatype)
+    return db.Region() if index is None else db.Region(cell.begin_shapes_rec(index))
+
+
+# inside the seal ring, 5 um clear of it as drawn Activ must be (Seal.b)
+inside = shapes(39, 0).holes().merged().sized(-um(5.0))
+if inside.is_empty():
+    print("no seal ring to fill inside")
+    sys.exit(1)
+
+# placed cells, bond pads and macros
+cells = db.Region()
+bond_pads = db.Region()
+macros = {}
+for instance in top.each_inst():
+    name = instance.cell.name
+    if name.startswith("VIA_") or inside.bbox().inside(instance.bbox()):
+        continue
+    cells.insert(instance.bbox())
+    if name.startswith("bondpad"):
+        bond_pads.insert(instance.bbox())
+    elif not name.startswith("sg13g2_"):
+        macros.setdefault(instance.cell_index, db.Region()).insert(instance.bbox())
+cells.merge()
+
+# Activ and GatPoly fill
+# Each tile holds a GatPoly square over an Activ square, with 0.2 um of end cap all round (GFil.j). GatPoly lies 1.5 um
+# and Activ 1.7 um off every cell outline, which covers their space to whatever the cells hold, and no fill lies over
+# a cell. Smaller tiles take what the larger ones leave
+started = time.time()
+activ_fill = layout.layer(1, 22)
+gatpoly_fill = layout.layer(5, 22)
+free = inside - cells.sized(um(1.1))
+scratch = layout.create_cell("fill_scratch")
+tiles = []
+for pitch, poly, activ in [(5.8, 5.0, 4.6), (2.8, 2.0, 1.6), (2.2, 1.4, 1.0)]:
+    tile = layout.create_cell(f"fill_tile_{round(pitch * 10)}")
+    tiles.append(tile)
+    margin = (pitch - poly) / 2
+    tile.shapes(gatpoly_fill).insert(db.Box(um(margin), um(margin), um(margin + poly), um(margin + poly)))
+    margin = (pitch - activ) / 2
+    tile.shapes(activ_fill).insert(db.Box(um(margin), um(margin), um(margin + activ), um(margin + activ)))
+    remaining = db.Region()
+    untouched = db.Region()
+    scratch.fill_region(free, tile.cell_index(), db.Box(0, 0, um(pitch), um(pitch)), db.Vector(um(pitch), 0),
+                        db.Vector(0, um(pitch)), db.Point(0, 0), remaining, db.Vector(0, 0), untouched)
+    free = (remaining + untouched).merged()
+
+# flat in the top cell
+for layer, name in ((activ_fill, "Activ"), (gatpoly_fill, "GatPoly")):
+    found = db.Region(scratch.begin_shapes_rec(layer))
+    top.shapes(layer).insert(found)
+    print(f"{name} fill {found.area() / micron ** 2 / 1e6:.3f} mm2 in {found.count()} squares")
+for cell in [scratch] + tiles:
+    layout.delete_cell(cell.cell_index())
+print(f"front-end fill {time.time() - started:.0f} s")
+
+# metal fill grid
+# Fill takes the free area of each layer, cut by 0.42 um gaps on a 5 um grid, so that no piece is wider than 5 um
+# (MFil.a2) and pieces in neighbouring cells keep their space
+space = um(0.42)
+width = um(1.0)
+pitch = um(5.0)
+grid_step = um(0.005)
+frame = inside.bbox()
+columns = db.Region()
+for x in range(frame.left - frame.left % pitch, frame.right, pitch):
+    columns.insert(db.Box(x, frame.bottom, x + pitch - space, frame.top))
+rows = db.Region()
+for y in range(frame.bottom - frame.bottom % pitch, frame.top, pitch):
+    rows.insert(db.Box(frame.left, y, frame.right, y + pitch - space))
+grid = columns & rows
+
+
+# slanted shapes keep out by their boxes, so that the fill stays on the 5 nm grid
+def manhattan(region):
+    return region.rectilinear() + region.non_rectilinear().extents()
+
+
+class Tiles(db.TileOutputReceiver):
+    def __init__(self):
+        self.found = {}
+
+    def put(self, ix, iy, tile, value, dbu, clip):
+        # the processor reuses its region once put returns
+        if isinstance(value, db.Region):
+            value = value.dup()
+        self.found[(ix, iy)] = (value, db.Box(tile))
+
+
+# free area per 200 um tile
+# Pieces narrower than 1 um go (MFil.a1), and a piece that still breaks width or space after two rounds of trimming
+# goes whole
+opening = "found = found.sized(-half).sized(half) & found;"
+checking = "found.width_check(width).polygons(0) + found.space_check(space).polygons(0);"
+trimming = f"""
+    found = found - markers.extents.snapped(grid_step, grid_step).sized(space);
+    {opening}
+    markers = {checking}"""
+script = f"""
+    var metal = metal_0 + metal_2 + metal_23 + metal_24;
+    var blocked = (metal.rectilinear + metal.non_rectilinear.extents).sized(space) + keep_out;
+    var area = (_tile.sized(4000) & inside) - blocked;
+    var found = (area.sized(-half).sized(half) & area) & grid;
+    {opening}
+    var markers = {checking}{trimming}{trimming}
+    found = found - found.interacting(markers);
+    _output(pieces, found & _tile);
+    _output(drawn, (metal_0 & _tile).area)
+"""
+
+# Each tile is filled up to the target density and no further. Where its free area would overshoot, whole pieces are
+# dropped by an ordered dither on their grid cell, which spreads the rest evenly
+dither = [[0, 8, 2, 10], [12, 4, 14, 6], [3, 11, 1, 9], [15, 7, 13, 5]]
+trans = manhattan(shapes(26, 0))
+for number, layer in [(1, 8), (2, 10), (3, 30), (4, 50), (5, 67)]:
+    started = time.time()
+
+    # no fill under a bond pad, nor inside a macro on a layer that the macro draws
+    keep_out = bond_pads.sized(um(2.0)) + trans.sized(um(1.0)) + manhattan(shapes(160, 0))
+    for cell_index, outlines in macros.items():
+        if not shapes(layer, 0, layout.cell(cell_index)).is_empty():
+            keep_out += outlines
+
+    processor = db.TilingProcessor()
+    processor.dbu = layout.dbu
+    processor.threads = arguments.threads
+    processor.tile_size(200.0, 200.0)
+    processor.tile_origin(0.0, 0.0)
+    processor.tile_border(5.0, 5.0)
+    processor.input("inside", inside)
+    processor.input("grid", grid)
+    processor.input("keep_out", keep_out)
+    for datatype in (0, 2, 23, 24):
+        index = layout.find_layer(layer, datatype)
+        processor.input(f"metal_{datatype}", db.Region() if index is None else top.begin_shapes_rec(index))
+    pieces = Tiles()
+    drawn = Tiles()
+    processor.output("pieces", pieces)
+    processor.output("drawn", drawn)
+    processor.var("space", space)
+    processor.var("width", width)
+    processor.var("half", width // 2)
+    processor.var("grid_step", grid_step)
+    processor.queue(script)
+    processor.execute(f"Metal{number} fill")
+
+    fill = db.Region()
+    off_grid = 0
+    for key, (found, tile) in sorted(pieces.found.items()):
+        room = arguments.metal_density * (db.Region(tile) & db.Region(top.bbox())).area() - drawn.found[key][0]
+        share = max(room, 0) / max(found.area(), 1)
+        for polygon in found.each():
+            if any(point.x % grid_step or point.y % grid_step for point in polygon.each_point_hull()):
+                off_grid += 1
+                continue
+            box = polygon.bbox()
+            if (dither[box.bottom // pitch % 4][box.left // pitch % 4] + 0.5) / 16 < share:
+                fill.insert(polygon)
+    top.shapes(layout.layer(layer, 22)).insert(fill)
+    print(f"Metal{number} fill {fill.area() / micron ** 2 / 1e6:.3f} mm2 in {fill.count()} pieces, "
+          f"{off_grid} off the grid left out, {time.time() - started:.0f} s")
+
+layout.write(arguments.target)
