@@ -119,15 +119,27 @@ $(FLOW_DIR)/5_2_route.hash: FORCE $(FLOW_DIR)/5_1_global_route.odb flow/route.tc
 $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_2_route.hash
 	$(call layout,flow/route.tcl,$(FLOW_DIR)/5_2_route.log)
 
-# last timing and routing repairs on the routed database
+# last timing and routing repairs on the routed database, in two rounds, each against sign-off's extraction of the
+# stage before it, since rerouting the repaired nets takes back some of what a round gains
 eco: $(FLOW_DIR)/6_eco.odb $(FLOW_DIR)/6_eco.rpt
 
-$(FLOW_DIR)/6_eco.hash: FORCE $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/5_2_route.spef flow/eco.tcl flow/clock_trunks.tcl \
-		flow/hold_padding.tcl flow/parasitics.tcl flow/trunk_tapers.tcl $(TIMING_FILES) $(wildcard tools/eco_hook.tcl)
+ECO_FILES := flow/eco.tcl flow/clock_trunks.tcl flow/hold_padding.tcl flow/parasitics.tcl flow/trunk_tapers.tcl \
+	flow/useful_skew.tcl \
+	$(TIMING_FILES) $(wildcard tools/eco_hook.tcl)
+
+$(FLOW_DIR)/6_1_eco.hash: FORCE $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/5_2_route.spef $(ECO_FILES)
+	$(call content_hash,$(LAYOUT_VERSION) $(TAPER_LIMIT_UM))
+
+$(FLOW_DIR)/6_1_eco.odb: $(FLOW_DIR)/6_1_eco.hash
+	ECO_FROM=5_2_route ECO_TO=6_1_eco TAPER_LIMIT_UM=$(TAPER_LIMIT_UM) \
+		$(call layout,flow/eco.tcl,$(FLOW_DIR)/6_1_eco.log)
+	$(call dropped_trunk_rules,$(FLOW_DIR)/6_1_eco.log) || { rm -f $@; exit 1; }
+
+$(FLOW_DIR)/6_eco.hash: FORCE $(FLOW_DIR)/6_1_eco.odb $(FLOW_DIR)/6_1_eco.spef $(ECO_FILES)
 	$(call content_hash,$(LAYOUT_VERSION) $(TAPER_LIMIT_UM))
 
 $(FLOW_DIR)/6_eco.odb: $(FLOW_DIR)/6_eco.hash
-	TAPER_LIMIT_UM=$(TAPER_LIMIT_UM) $(call layout,flow/eco.tcl,$(FLOW_DIR)/6_eco.log)
+	ECO_FROM=6_1_eco ECO_TO=6_eco TAPER_LIMIT_UM=$(TAPER_LIMIT_UM) $(call layout,flow/eco.tcl,$(FLOW_DIR)/6_eco.log)
 	$(call dropped_trunk_rules,$(FLOW_DIR)/6_eco.log) || { rm -f $@; exit 1; }
 
 # extraction as sign-off makes it, from a routed stage's DEF

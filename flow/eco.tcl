@@ -1,11 +1,14 @@
 source $::env(ROOT)/flow/libraries.tcl
 
-read_db $::env(FLOW_DIR)/5_2_route.odb
+# one round from a routed stage to the next
+set from $::env(FLOW_DIR)/$::env(ECO_FROM)
+set to $::env(FLOW_DIR)/$::env(ECO_TO)
+read_db $from.odb
 set clock_tree_built 1
 
 # sign-off's extraction of the routed layout, at its corners
 source $::env(ROOT)/flow/parasitics.tcl
-read_corner_parasitics $::env(FLOW_DIR)/5_2_route.spef
+read_corner_parasitics $from.spef
 source $::env(ROOT)/flow/modes.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set hook $::env(ROOT)/tools/eco_hook.tcl
@@ -30,8 +33,8 @@ proc electrical_violations {} {
     return $count
 }
 set electrical [electrical_violations]
-drt::check_drc -output_file $::env(FLOW_DIR)/6_eco_drc_before.rpt
-set file [open $::env(FLOW_DIR)/6_eco_drc_before.rpt]
+drt::check_drc -output_file ${to}_drc_before.rpt
+set file [open ${to}_drc_before.rpt]
 set markers [regexp -all -line {^\s*violation type} [read $file]]
 close $file
 puts "before the eco: setup $setup ns, hold $hold ns, $electrical slew, load or fanout violations,\
@@ -96,6 +99,10 @@ if {$setup < 0.05 || $hold < 0 || $electrical > 0 || $markers > 0} {
             }
         }
     }
+    # sram read capture, where the routes took back the skew given at the tree
+    source $::env(ROOT)/flow/useful_skew.tcl
+    delay_routed_sram_captures 0.1 0.3
+
     # margins against sign-off's limits of 300 fF and the slew tables, and 100 ps of setup in hand, since rerouting the
     # repaired nets took back up to 50 ps
     repair_design -cap_margin 15 -slew_margin 10
@@ -110,7 +117,7 @@ if {$setup < 0.05 || $hold < 0 || $electrical > 0 || $markers > 0} {
     check_clock_trunks
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
-    detailed_route -output_drc $::env(FLOW_DIR)/6_eco_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
+    detailed_route -output_drc ${to}_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
         -verbose 1
     check_antennas
 }
@@ -119,6 +126,6 @@ if {$setup < 0.05 || $hold < 0 || $electrical > 0 || $markers > 0} {
 source $::env(ROOT)/flow/trunk_tapers.tcl
 widen_trunk_tapers $::env(TAPER_LIMIT_UM)
 
-write_db $::env(FLOW_DIR)/6_eco.odb
-write_def $::env(FLOW_DIR)/6_eco.def
-write_verilog $::env(FLOW_DIR)/6_eco.v
+write_db $to.odb
+write_def $to.def
+write_verilog $to.v

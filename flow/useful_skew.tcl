@@ -75,3 +75,32 @@ proc delay_sram_captures {target room rounds} {
         [worst_pin_slack [get_pins -of_objects $srams -filter "direction == output"]] ns"
     return $added
 }
+
+# the same on the routed layout, against the parasitics at hand
+# the tree is held as built, so only the leaf nets that get a buffer are released
+proc delay_routed_sram_captures {target room} {
+    set srams [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]
+    set nets {}
+    foreach pin [sram_captures $srams] {
+        set slack [get_property $pin slack_max]
+        if {$slack eq "" || $slack eq "INF" || $slack >= $target} continue
+        set clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "lib_pin_name == CLK"]
+        if {[llength $clock_pin] != 1} continue
+        dict lappend nets [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
+    }
+    set added {}
+    dict for {name pins} $nets {
+        set pins [lsort -unique $pins]
+        set launched [worst_pin_slack [get_pins -of_objects [get_cells -of_objects $pins] -filter "direction == output"]]
+        if {$launched ne "" && $launched < $room} continue
+        [[ord::get_db_block] findNet $name] setDoNotTouch 0
+        set cell [expr {[llength $pins] <= 2 ? "sg13g2_buf_2" : "sg13g2_buf_4"}]
+        set buffer [insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name sram_capture_skew \
+            -net_name sram_capture_skew]
+        [[ord::get_db_block] findNet $name] setDoNotTouch 1
+        lappend added $buffer
+    }
+    if {[llength $added]} { set_dont_touch $added }
+    puts "sram capture on routes: [dict size $nets] leaf nets short of $target ns, [llength $added] delayed"
+    return $added
+}
