@@ -244,6 +244,23 @@ include tools/equivalence.mk
 $(FLOW_DIR)/5_2_route.v: $(FLOW_DIR)/5_2_route.odb
 $(FLOW_DIR)/6_eco.v: $(FLOW_DIR)/6_eco.odb
 
+# formal checks of the clock gates: each proof, then the same proof on a copy with one enable term dropped, which must
+# fail
+FORMAL_DIR ?= $(ROOT)/build/formal
+FORMAL_SPECS := spy_gates list_gates bist_bus
+.PHONY: formal
+formal:
+	mkdir -p $(FORMAL_DIR)
+	sed 's/ | read_pending | / | /' rtl/spy_buffer.sv > $(FORMAL_DIR)/spy_buffer_dropped.sv
+	sed 's/(bist_bus\[14\] | bist_active)/(bist_bus[14])/' rtl/list_buffer.sv > $(FORMAL_DIR)/list_buffer_dropped.sv
+	sed 's/ || (phase == TRAIL)//' rtl/mbist.sv > $(FORMAL_DIR)/mbist_dropped.sv
+	! cmp -s rtl/spy_buffer.sv $(FORMAL_DIR)/spy_buffer_dropped.sv
+	! cmp -s rtl/list_buffer.sv $(FORMAL_DIR)/list_buffer_dropped.sv
+	! cmp -s rtl/mbist.sv $(FORMAL_DIR)/mbist_dropped.sv
+	for spec in $(FORMAL_SPECS); do \
+		FORMAL_DIR=$(FORMAL_DIR) $(PIN) sby -f -j $(THREADS) --prefix $(FORMAL_DIR)/$$spec tests/formal/$$spec.sby || exit 1; \
+	done
+
 # own checks, simulations on the netlist, sign-off and continuous integration
 include signoff/checks.mk
 include tools/sim.mk

@@ -1,7 +1,7 @@
 Rosetown-TCAL design review
 ===========================
 
-The plan was reviewed before any design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it step by step (area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards), recomputed its budgets, and reported only faults that they could show with a failing case. Findings R1 to R15 came from that review. A second review of the revised plan, done the same way, found R16 to R19. Every fix below is in the plan and the specification, and the last column names the testbench run or flow run that is to show it. The reviewers found sound the slice framing, FIFO occupancy at frequency offsets, the seed mapping and pass counts, the local-maximum rule, the widths of sums, addresses and coefficients, the spy and list capacities, the SRAM read stage, the bus budgets, the IR scaling and the pad slots.
+The plan was reviewed before any design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it step by step (area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards), recomputed its budgets, and reported only faults that they could show with a failing case. Findings R1 to R15 came from that review. A second review of the revised plan, done the same way, found R16 to R19. A third, of the changed clock gating and floorplan sections after the first complete sign-off, found R20 to R29. Every fix below is in the plan and the specification, and the last column names the testbench run or flow run that is to show it. The reviewers found sound the slice framing, FIFO occupancy at frequency offsets, the seed mapping and pass counts, the local-maximum rule, the widths of sums, addresses and coefficients, the spy and list capacities, the SRAM read stage, the bus budgets, the IR scaling and the pad slots.
 
 .. list-table::
    :header-rows: 1
@@ -107,5 +107,55 @@ The plan was reviewed before any design work by reviewers who had no part in it 
      - serious
      - Start acts on its rising edge. The core-side synchronizer and edge flop reset to 1. ``tap_trst_n`` alone lets a running test finish.
      - ``+test=bist``
+   * - R20
+     - Clock slew is stated at the typical corner and at register clock pins only, while the requirements ask for the tree to meet a clock-path slew limit at the slow corner at every pin of the tree.
+     - serious
+     - That requirement applies where the SDC limits clock-path slew, and the constraints set no such limit. The limit in force is sign-off's, 150 ps at the typical corner on register clock pins. The flow's route and ECO reports also read every gate and SRAM clock pin at the typical corner.
+     - sign-off, clocks; flow report ``6_eco.rpt``
+   * - R21
+     - A buffer placed beside a gate at the far end of a long tree wire moves the slow edge to the buffer's input pin instead of removing it.
+     - moderate
+     - Open. The buffer's input is not a register clock pin, and the sign-off limit holds at every register pin. The slew at those buffers' inputs is not measured.
+     - not covered
+   * - R22
+     - The ban on clock repair after the tree stage is wider than its reason: a branch behind a gate that a route detours can only be mended by a new tree.
+     - moderate
+     - The ECO releases the gates and the branches behind them, and holds only the tree ahead of the gates. This mended a gate's scan enable pin at 2.53 ns of slew that a held gate had kept from repair.
+     - sign-off, electrical
+   * - R23
+     - With the ungated part no longer padded, ungated registers get their clock ahead of gated ones, which threatens hold in scan shift and in short functional paths.
+     - moderate
+     - Hold repair runs in every mode (func, shift, bist) at both corners in every stage, and sign-off checks hold in every mode.
+     - sign-off, slack; own check ``scan_shift``
+   * - R24
+     - A gated collar could lose the last compare of a BIST run if the mode bit falls before it.
+     - moderate
+     - The BIST sequencer holds the mode bit through its settle cycles, and the last compare lands on the edge that enters them. A run with a fault at the last address of the last read element is not yet in the testbench.
+     - ``+test=bist_faults`` (other addresses); last address open
+   * - R25
+     - Registers behind the new gates with a synchronous reset would keep their power-up value while the gates stay closed in reset.
+     - moderate
+     - Every register behind the new gates has an asynchronous reset from the synchronized reset, so no clock edge is needed.
+     - own check ``reset_x``
+   * - R26
+     - A source of a spy control change that is first seen in a cycle cannot open a gate whose enable is registered a cycle ahead.
+     - moderate
+     - The spy control gate's enable is combinational from the control registers and the unit's inputs, so a BIST end or a request opens the gate for the same cycle's edge.
+     - proof of the gated against the ungated spy buffer; ``+test=spy``, ``+test=bist``
+   * - R27
+     - The new gates must pass the clock in scan shift.
+     - moderate
+     - Every clock gate wrapper takes ``scan_en`` as its test enable.
+     - own check ``scan_shift`` on the final netlist
+   * - R28
+     - The idle list and the gate table did not match the changed design.
+     - minor
+     - The table lists the collar and spy control gates, and the idle list names the enable registers, gate cells, BIST sequencer and output registers.
+     - own check ``idle_power``, breakdown by unit
+   * - R29
+     - The 40 um gap at the SRAM ends was not derived, and the stated cause could not explain the overflow.
+     - minor
+     - The cause is restated: the wires that run round an SRAM's end, such as those between the list buffer and the tx formatter. The gap is kept, and the global route still overflows these channels by a few tracks with 10 um and with 40 um alike.
+     - global route congestion map; detailed route with no violation
 
 Later work that changes the architecture is reviewed the same way, and its findings are added to this table.

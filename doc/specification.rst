@@ -530,10 +530,14 @@ Between fills the clocks run and no slice arrives, and standard-cell power must 
      - that entry is written
    * - spy and list SRAMs with their read registers
      - the SRAM is accessed or its collar is active
+   * - BIST collars of the spy and list SRAMs
+     - the BIST bus's mode bit or the collar's own mode register is set
+   * - spy buffer control (state, record and playback pointers, port and read pipelines)
+     - any of these registers would change: a state request, a recorded word, a playback, a read, an access, a BIST end, or a pipeline register that differs from what it loads next
 
-In idle only the capture register, the FIFO pointers and synchronizers, ``slice_ctrl``, the ``tx_clk`` divider, the TAP and the ungated clock nets toggle.
+In idle only the capture register, the FIFO pointers and synchronizers, ``slice_ctrl``, the enable registers beside the gates, the gate cells' own clock pins, the BIST sequencer, the ``tx_clk`` divider and output registers, the TAP and the ungated clock nets toggle. The spy control gate's enable is combinational, not registered, so that a BIST end or a request seen in a cycle opens the gate for that cycle's edge.
 
-The ungated part of the clock tree, from the ``core_clk`` pad to the gates and to the ungated registers, runs at full rate in idle, so it is kept short. The tree is built with up to 800 um between its cells. With 150 um the tree builder padded every shallow branch ahead of its gate to the latency of the deepest gated branch (3.6 ns), which put 759 cells ahead of the gates. After the tree is built, timing repair may neither resize nor buffer a clock net, since that would grow the ungated part again. Clock gates at the far ends of long tree wires get a buffer of their own, which keeps their clock pins under 150 ps of slew at the typical corner. Idle power is measured on the final netlist over the idle window of the testbench's ``+test=idle`` run, and peak power over the ``+test=workload`` run. The SRAM Liberty models give no leakage and a fixed energy for each access, so SRAM power in both figures is an estimate. It lies outside the 15% budget, which counts standard cells only.
+The ungated part of the clock tree, from the ``core_clk`` pad to the gates and to the ungated registers, runs at full rate in idle, so it is kept short. The tree is built with up to 800 um between its cells. With 150 um the tree builder padded every shallow branch ahead of its gate to the latency of the deepest gated branch (3.6 ns), which put 759 cells ahead of the gates. After the tree is built, timing repair may neither resize nor buffer a clock net ahead of the gates, since that would grow the ungated part again. The gates and the branches behind them stay open to repair after routing, so that their enable and scan enable nets can be buffered. Clock gates at the far ends of long tree wires get a buffer of their own, which keeps their clock pins under 150 ps of slew at the typical corner. Idle power is measured on the final netlist over the idle window of the testbench's ``+test=idle`` run, and peak power over the ``+test=workload`` run. The SRAM Liberty models give no leakage and a fixed energy for each access, so SRAM power in both figures is an estimate. It lies outside the 15% budget, which counts standard cells only.
 
 Floorplan
 ---------
@@ -619,7 +623,7 @@ The SRAMs block Metal1 to Metal4 and Metal5 runs east to west, so no signal can 
                           south pads (clocks, test, TAP, rx at the west end)
    west pads: rx, VDD/VSS pair               east pads: tx, two VDD/VSS pairs
 
-SRAMs are placed R0 or MX only, not rotated, with the pin edge facing its logic. The east and west ends of the SRAMs keep 40 um to the core edge with no cells, because the wires of the pads in front of an SRAM turn north or south there. A 10 um gap overflowed at the list SRAM. A lane tile is its SRAM with the lane's logic in a band at the pin edge, running from the core edge to the spine and wider than the SRAM. At ten lanes each column holds five lane tiles, and the east column also holds the list tile. The columns are at least as wide as their widest SRAM (596.48 um west, 784.48 um east), which leaves at most 579 um for the spine before halos. The two spy SRAMs of a strip take 1,568.96 um of the 1,960 um core width, which leaves up to 391 um for the central gap. The gaps are aligned with the spine and carry the north inputs, the south clock and test pins, the ``core_clk`` trunk and the BIST bus. Tile heights, the spine width and the place of the list tile follow the trial placement.
+SRAMs are placed R0 or MX only, not rotated, with the pin edge facing its logic. The east and west ends of the SRAMs keep 40 um to the core edge with no cells, as a routing channel for the wires that run round an SRAM's end, such as those between the list buffer and the tx formatter at the list SRAM. The global route still overflows these channels by a few tracks a cell, with 10 um and with 40 um alike, and the detailed route finishes them without a violation. The width is not derived from a wire count. A lane tile is its SRAM with the lane's logic in a band at the pin edge, running from the core edge to the spine and wider than the SRAM. At ten lanes each column holds five lane tiles, and the east column also holds the list tile. The columns are at least as wide as their widest SRAM (596.48 um west, 784.48 um east), which leaves at most 579 um for the spine before halos. The two spy SRAMs of a strip take 1,568.96 um of the 1,960 um core width, which leaves up to 391 um for the central gap. The gaps are aligned with the spine and carry the north inputs, the south clock and test pins, the ``core_clk`` trunk and the BIST bus. Tile heights, the spine width and the place of the list tile follow the trial placement.
 
 Signals route on Metal1 to Metal5. TopMetal1 and TopMetal2 carry power only.
 
@@ -818,3 +822,19 @@ Each fault plusarg names part of the instance path without its brackets. The ``b
    * - ``+sram_recovery``
      - a read of word 0 in the cycle after a write to it returns the word from before the write
      - the first read of the last element only
+
+The clock gates on the spy buffer's control registers and on the BIST collars of the spy and list SRAMs change no output, which is proved formally (``make formal``). For each of ``spy_buffer`` and ``list_buffer`` the RTL is compared with a copy in which these gates pass the clock straight through. Both copies start from reset, see the same inputs in every cycle and have ``scan_en`` at 0. A gate cell is modelled as a latch that is open while the clock is low, ANDed with the clock. The SRAM macros are cut, and both copies read the same unconstrained data from each of them, so both must clock each SRAM at the same edges and present the same access at every edge. Every output port, and every register on the spy buffer's gated control clock, must be equal at every step. The collar registers need not be: after a test the gated ``mode_previous`` holds 1 until the next test starts, which no output can see.
+
+The collar gates rely on a rule for the BIST bus. Bits 13 to 0 are never set without the mode bit, and the mode bit stays set for two cycles after the last access, so the compare pipeline of every collar is empty before its gate closes. The comparison assumes this rule, and a third proof shows that ``mbist`` keeps it with its four trail cycles. All three are unbounded proofs (signal correspondence, then PDR). Each is also run on a copy with one term removed, where it must fail.
+
+.. list-table:: Proofs of the clock gates
+   :header-rows: 1
+
+   * - Proof
+     - Bad input, which must fail
+   * - ``spy_buffer`` against its ungated copy
+     - ``read_pending`` left out of the control gate's enable (``read_valid`` differs four cycles after the read request)
+   * - ``list_buffer`` against its ungated copy
+     - collar gate opened by the bus's mode bit alone
+   * - the BIST bus rule in ``mbist``
+     - trail phase without the mode bit (fails after a full test, about 2,570 cycles)
