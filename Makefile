@@ -13,7 +13,7 @@ include tools/tools.mk
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: synth synth_counts floorplan place cts global_route route eco gds equivalence ci-flow FORCE
+.PHONY: synth synth_counts floorplan place cts global_route route eco gds density_deck equivalence ci-flow FORCE
 FORCE:
 
 # a stage's .hash file is rewritten only when the content of its inputs changes, so dates alone never rerun a stage
@@ -180,7 +180,10 @@ picture = QT_QPA_PLATFORM=offscreen DEF=$(1) IMAGE=$(2) $(PIN) openroad -no_init
 # layout stream: cells, I/O and SRAM layouts under the routed DEF, the kit's seal ring, and fill
 KLAYOUT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KLAYOUT_KIT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
-gds: $(FLOW_DIR)/rosetown.gds $(FLOW_DIR)/6_final.def $(FLOW_DIR)/7_density.txt doc/layout.png
+gds: $(FLOW_DIR)/rosetown.gds $(FLOW_DIR)/6_final.def doc/layout.png
+
+# the kit's density deck alone, which sign-off's decks repeat; the stream's own figures stop a short fill already
+density_deck: $(FLOW_DIR)/7_density.txt
 
 $(FLOW_DIR)/7_1_merged.gds: $(FLOW_DIR)/6_final.def flow/gds.py
 	$(PIN) python3 flow/gds.py $(FLOW_DIR)/6_final.def $@ > $(FLOW_DIR)/7_1_merged.log 2>&1

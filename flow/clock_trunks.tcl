@@ -94,3 +94,32 @@ proc clock_network {} {
     }
     list [dict values $nets] [dict values $cells]
 }
+
+# the clock gates and every net and cell behind them
+proc clock_gate_branches {} {
+    set nets [dict create]
+    set cells [dict create]
+    set queue {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^sg13g2_s?lgcp_} [[$inst getMaster] getName]]} continue
+        dict set cells [$inst getName] $inst
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal]} { lappend queue [$output getNet] }
+        }
+    }
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {$net eq "NULL" || [dict exists $nets [$net getName]]} continue
+        dict set nets [$net getName] $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} continue
+            dict set cells [$inst getName] $inst
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal]} { lappend queue [$output getNet] }
+            }
+        }
+    }
+    list [dict values $nets] [dict values $cells]
+}

@@ -14,6 +14,15 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set hook $::env(ROOT)/tools/eco_hook.tcl
 if {[file exists $hook]} { source $hook }
 
+# the gates and the branches behind them may be repaired again
+# only the tree ahead of the gates runs in idle, and a held gate kept the repair off its enable and scan enable nets
+# (2.53 ns of slew at a gate's SCE pin at sign-off)
+source $::env(ROOT)/flow/clock_trunks.tcl
+lassign [clock_gate_branches] gated_nets gated_cells
+foreach net $gated_nets { $net setDoNotTouch 0 }
+foreach inst $gated_cells { $inst setDoNotTouch 0 }
+puts "clock gate branches released: [llength $gated_nets] nets, [llength $gated_cells] cells"
+
 # what is left to mend
 proc worst {delay} {
     sta::with_output_to_variable text { report_worst_slack -$delay -digits 3 }
@@ -105,7 +114,8 @@ if {$setup < 0.05 || $hold < 0 || $electrical > 0 || $markers > 0} {
 
     # margins against sign-off's limits of 300 fF and the slew tables, and 100 ps of setup in hand, since rerouting the
     # repaired nets took back up to 50 ps
-    repair_design -cap_margin 15 -slew_margin 10
+    set extra [expr {[info exists ::repair_design_extra] ? $::repair_design_extra : {}}]
+    repair_design -cap_margin 15 -slew_margin 10 {*}$extra
     repair_timing -setup -setup_margin 0.1
     source $::env(ROOT)/flow/hold_padding.tcl
     raise_sram_hold_margin
