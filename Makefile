@@ -236,7 +236,7 @@ $(HANDOFF_DIR)/rosetown_%.lib: $(FLOW_DIR)/6_eco.odb $(HANDOFF_DIR)/view.sdc flo
 	CORNER=$* HANDOFF_DIR=$(HANDOFF_DIR) $(call layout,flow/handoff.tcl,$(HANDOFF_DIR)/rosetown_$*.log)
 
 # continuous integration: the full flow through the last repairs, its checks, and the equivalence of its netlist
-ci-flow: $(FLOW_DIR)/6_eco.odb flow/flow_check.tcl
+ci-flow: $(FLOW_DIR)/6_eco.odb $(FLOW_DIR)/6_eco.spef flow/flow_check.tcl flow/parasitics.tcl
 	$(call layout,flow/flow_check.tcl,$(FLOW_DIR)/ci_flow.log) || { tail -n 20 $(FLOW_DIR)/ci_flow.log; exit 1; }
 	tail -n 12 $(FLOW_DIR)/ci_flow.log
 	! grep -E "\[WARNING STA-[0-9]+\] .*(not found\.|does nothing)" $(FLOW_DIR)/ci_flow.log

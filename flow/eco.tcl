@@ -42,6 +42,17 @@ proc electrical_violations {} {
     return $count
 }
 set electrical [electrical_violations]
+
+# scan enable drivers of long nets
+# case analysis holds scan enable in every mode, so timing repair never sees the slew of its tree and had sized its
+# buffers down until one drove 1.5 mm at 2.53 ns; these drivers are sized up and held
+set long_scan_enable {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match scan_enable_buffer_* [$inst getName]]} continue
+    set wire [[[$inst findITerm X] getNet] getWire]
+    if {$wire eq "NULL" || [ord::dbu_to_microns [$wire getLength]] < 300} continue
+    if {[[$inst getMaster] getName] ne "sg13g2_buf_8"} { lappend long_scan_enable $inst }
+}
 drt::check_drc -output_file ${to}_drc_before.rpt
 set file [open ${to}_drc_before.rpt]
 set markers [regexp -all -line {^\s*violation type} [read $file]]
@@ -50,9 +61,14 @@ puts "before the eco: setup $setup ns, hold $hold ns, $electrical slew, load or 
     $markers router DRC violations"
 
 # repair on extracted wires, then an incremental route of the nets it touched
-if {$setup < 0.05 || $hold < 0 || $electrical > 0 || $markers > 0} {
+if {$setup < 0.05 || $hold < 0 || $electrical > 0 || $markers > 0 || [llength $long_scan_enable]} {
     remove_fillers
     global_route -start_incremental
+    foreach inst $long_scan_enable {
+        $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+        $inst setDoNotTouch 1
+    }
+    puts "scan enable: [llength $long_scan_enable] drivers of nets over 300 um sized up"
 
     # tdo clock branch
     # tap_tdo launches on the falling edge of tap_tck into a 40 ns budget, of which the slow pads take some 8 ns, so

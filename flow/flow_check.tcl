@@ -2,8 +2,11 @@ source $::env(ROOT)/flow/libraries.tcl
 
 read_db $::env(FLOW_DIR)/6_eco.odb
 set clock_tree_built 1
+
+# sign-off's extraction at its corners
+source $::env(ROOT)/flow/parasitics.tcl
+read_corner_parasitics $::env(FLOW_DIR)/6_eco.spef
 source $::env(ROOT)/flow/modes.tcl
-extract_parasitics -for_timing -ext_model_file $platform/IHP_rcx_patterns.rules
 
 set block [ord::get_db_block]
 set failures {}

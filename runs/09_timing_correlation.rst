@@ -67,3 +67,43 @@ Trial on the new clock tree (layout flow13, the tree of the clock tree record, b
 Sign-off's clock slew item counts register clock pins only (13,261 pins); the flow's report also counts the clock
 gates, five of which read over 150 ps at the typical corner on this trial. The gate feeds of the clock tree record
 answer those.
+
+
+Two ECO rounds on the final RTL
+-------------------------------
+
+One round left -0.04 ns on the flow's timer after rerouting (the list SRAM's read register 37 and two lane 4 product
+registers) and one capacitance miss, and sign-off read +0.0004 ns on that layout. The ECO now runs twice, each round
+against the extraction of the stage before it, and gives the SRAM read registers that the routes left short a clock
+buffer of their own on their leaf net (delay_routed_sram_captures, 11 leaf nets in the first round, 2 in the second).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Route, flow timer
+     - Round 1, flow timer
+     - Round 2, flow timer
+     - Sign-off
+   * - setup, func and bist slow
+     - -0.299 ns
+     - -0.008 ns
+     - +0.09 ns
+     - +0.122 ns (without the decks, before the last change below)
+   * - hold, worst
+     - +0.004 ns
+     - +0.075 ns
+     - +0.07 ns
+     - +0.076 ns
+   * - slew, load and fanout misses (pads aside)
+     - 35
+     - 1
+     - 0
+     - 1: 2.53 ns at a clock gate's SCE pin (2.507 allowed)
+
+The last miss sat on scan enable, which case analysis holds constant in every mode, so the flow's timer never counted
+it. Two fixes were tried. Releasing the gates and the branches behind them in the ECO (design review R22) and letting
+the repair buffer port nets under case analysis changed nothing: the net is an inner net of the scan enable tree, an
+sg13g2_buf_1 driving 1.54 mm of wire from eight cfg_decoder flops to a spy SRAM's clock gate 1.3 mm away, and the
+repair had sized that buffer down from the tree's buf_2 for area, since it saw no slew there. The ECO now sizes every
+scan enable buffer whose net is over 300 um up to sg13g2_buf_8 and holds it (45 buffers in the first round).

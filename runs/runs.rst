@@ -96,3 +96,53 @@ One row for each run that decided something. WNS and TNS are setup at the slow c
      - 0 router violations
      - 62.1%
      - Flow at eight lanes
+   * - clock tree trials
+     - 8
+     - clock tree, before repair
+     - -0.25 (150 um hops) to -0.05 (800 um)
+     - 
+     - not repaired
+     - not routed
+     - not routed
+     - 
+     - Clock tree for idle power
+   * - trial layout, new tree
+     - 8
+     - routed, one ECO round, sign-off slack, clocks, electrical
+     - +0.061
+     - 0
+     - +0.074
+     - 
+     - 0 router violations
+     - 
+     - Timing correlation and the last repair
+   * - trial layout, gate feeds
+     - 8
+     - routed, one ECO round, idle power
+     - 0.00 (flow timer)
+     - 0
+     - +0.07 (flow timer)
+     - 
+     - 0 router violations
+     - 
+     - Clock tree for idle power; idle power 19.22%
+   * - gated RTL, two ECO rounds
+     - 8
+     - sign-off without the decks
+     - +0.122
+     - 0
+     - +0.076
+     - 5,877 tracks at global route, channels at the SRAM ends
+     - 0 router violations
+     - 60.2%
+     - Timing correlation and the last repair; idle power 13.35%; electrical failed on one scan enable pin
+   * - fill trial
+     - 8
+     - decks on the trial fill of the first layout
+     - 
+     - 
+     - 
+     - 
+     - 0 (density included)
+     - 
+     - Layout fill for the density rules
