@@ -14,7 +14,7 @@ The hand-off views are generated from the repository by make and are never commi
    * - File
      - Contents
    * - ``rosetown.gds``
-     - layout of the die: the routed design with the standard-cell, I/O and SRAM layouts merged in, the kit's seal ring, and metal and active fill
+     - layout of the die: the routed design with the standard-cell, I/O and SRAM layouts merged in, the kit's seal ring, and fill on Activ, GatPoly and Metal1 to Metal5 outside every cell
    * - ``rosetown.lef``
      - abstract of the die, with its outline and the ports on the pad pins of the I/O cells
    * - ``rosetown_<corner>.lib``

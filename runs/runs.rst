@@ -146,3 +146,13 @@ One row for each run that decided something. WNS and TNS are setup at the slow c
      - 0 (density included)
      - 
      - Layout fill for the density rules
+   * - final sign-off
+     - 8
+     - sign-off, every group, recorded
+     - +0.120
+     - 0
+     - +0.076
+     - 5,877 tracks at global route, channels at the SRAM ends
+     - 0
+     - 60.2%
+     - runs/signoff.csv; SIGNOFF PASS, every own check passes (idle power 13.35%)
