@@ -232,7 +232,8 @@ $(HANDOFF_DIR)/view.sdc: constraints/func.sdc
 	grep -v "^set_driving_cell" $< > $@
 
 # the typical session also writes the abstract and the netlist
-$(HANDOFF_DIR)/rosetown_%.lib: $(FLOW_DIR)/6_eco.odb $(HANDOFF_DIR)/view.sdc flow/handoff.tcl
+$(HANDOFF_DIR)/rosetown_%.lib: $(FLOW_DIR)/6_eco.odb $(FLOW_DIR)/6_eco.spef $(HANDOFF_DIR)/view.sdc flow/handoff.tcl \
+		flow/parasitics.tcl
 	CORNER=$* HANDOFF_DIR=$(HANDOFF_DIR) $(call layout,flow/handoff.tcl,$(HANDOFF_DIR)/rosetown_$*.log)
 
 # continuous integration: the full flow through the last repairs, its checks, and the equivalence of its netlist

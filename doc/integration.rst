@@ -22,7 +22,7 @@ The hand-off views are generated from the repository by make and are never commi
    * - ``rosetown.v``
      - final netlist with the pad ring, the scan chains and every cell added by the flow
    * - ``rosetown_<corner>.spef``
-     - parasitics extracted from the final layout at one corner
+     - parasitics of the final layout at one corner: the extraction that sign-off makes, with its capacitance scaled by 1.12 (slow), 1.0 (typical) or 0.88 (fast)
    * - ``rosetown_<mode>.sdc``
      - constraints of one operating mode, as given in Operating modes
 

@@ -39,10 +39,12 @@ read_db $::env(FLOW_DIR)/6_eco.odb
 # functional constraints without the board's driving cell, which would count into every arc of the view
 read_sdc $handoff/view.sdc
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
-extract_parasitics -for_timing -ext_model_file $platform/IHP_rcx_patterns.rules
 
-write_spef $handoff/rosetown_$corner.spef
+# sign-off's extraction of the final layout, at this corner's capacitance
+source $::env(ROOT)/flow/parasitics.tcl
+scaled_spef $::env(FLOW_DIR)/6_eco.spef $handoff/rosetown_$corner.spef [dict get {slow 1.12 typical 1.0 fast 0.88} $corner]
+read_spef $handoff/rosetown_$corner.spef
+
 write_timing_model -library_name rosetown_$corner $handoff/rosetown_$corner.lib
 
 # abstract and netlist once
