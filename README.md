@@ -50,6 +50,8 @@ Closed in this round, each at its cause (run records in `runs/`):
 
 Known weaknesses, not measured by any check: the metal fill lies 0.42 um from signal wires and sign-off extracts the DEF without it; the testbench and sign-off's function checks simulate the SRAMs with the testbench's own model, which follows the kit's model unless a run injects a fault, while the own simulation checks on the netlists use the kit's model; a BIST fault at the last address of the last read element is not exercised; the global route still overflows the channels at the SRAM ends by a few tracks, which the detailed route clears; the design review's R21 (slew at the inputs of the clock gate feed buffers) is not measured.
 
+Open: release 1.0 (a sign-off run with `--release` from a clean checkout), IR drop and current density at idle as well as at the peak, the BIST and scan simulations of the final netlist with the layout's delays (they run without delays now), and a comparison of the hand-off timing models with flat timing at the ports. `make handoff` builds every hand-off view from the final database; the views themselves are not yet checked against flat timing.
+
 The RTL was frozen at commit `b24f618` and changed once after it, in commit `6a752a9`, for idle power (clock gates on the spy and list collars and the spy control registers), as the idle power check called for.
 
 ## Building and testing
