@@ -2,6 +2,6 @@
 # room to spare (RSZ-9933)
 set_opt_config -area_per_period 20
 
-# scan_en is held by case analysis in every mode, and sign-off still judges the slew on its net: the last repair
-# buffers nets of ports under case analysis too
+# test_mode, and scan_en outside shift, are held by case analysis, and sign-off still judges the slew on their nets:
+# the last repair buffers nets of ports under case analysis too
 set ::repair_design_extra {-case_ports}
