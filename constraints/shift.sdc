@@ -1,4 +1,4 @@
-# core clock, scan shift rate
+# core clock, scan shift and capture rate
 create_clock -name core_clk -period 40.0 [get_ports core_clk]
 
 # receive clock
@@ -18,17 +18,18 @@ set_clock_uncertainty -setup 0.2 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # operating mode
-# scan shift holds test_mode and scan_en high, so every scanned flop takes core_clk and its scan input
+# test mode hands every scanned flop to core_clk through the test clock mux. scan_en stays free, so this one mode
+# times the shift (scan input to scan input, scan_en high) and the capture (every functional path between scanned
+# flops, SRAM read registers and clock gates, scan_en low) at the same 25 MHz, and the scan enable tree itself
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # reset
 # in test mode rst_n bypasses the reset synchronizers and reaches every scanned register directly, so scan shift
 # holds it high, and its release is timed in the functional modes
 set_case_analysis 1 [get_ports rst_n]
 
-# scan inputs and the other data pins
-set test_inputs [get_ports {rx_data[*] rx_ctrl[*]}]
+# scan inputs, scan enable and the other data pins
+set test_inputs [get_ports {rx_data[*] rx_ctrl[*] scan_en}]
 set_input_delay -clock core_clk -max 16.0 $test_inputs
 set_input_delay -clock core_clk -min 0.0 $test_inputs
 

@@ -50,3 +50,16 @@ power_reports: $(REPORTS_DIR)/work/activity.txt
 		--def $(POWER_DEF) --technology $(PLATFORM_LEF)/sg13g2_tech.lef \
 		--lef $(addprefix $(PLATFORM_LEF)/,sg13g2_stdcell.lef sg13g2_io.lef bondpad_70x70.lef \
 			RM_IHPSG13_1P_256x48_c2_bm_bist.lef RM_IHPSG13_1P_256x64_c2_bm_bist.lef) $(POWER_REPORT_ARGS)
+
+# timing of scan capture and shift in mode shift, by class of path, on the final layout
+CAPTURE_DIR ?= $(ROOT)/build/reports/capture
+.PHONY: capture_report
+capture_report: $(CAPTURE_DIR)/capture_slow.rpt $(CAPTURE_DIR)/capture_fast.rpt
+	@cat $^
+
+$(CAPTURE_DIR)/capture_%.rpt: $(FLOW_DIR)/6_eco.odb $(FLOW_DIR)/6_eco.spef flow/capture_report.tcl flow/parasitics.tcl \
+		constraints/func.sdc constraints/shift.sdc
+	@mkdir -p $(@D)
+	CORNER=$* STAGE=6_eco REPORT_DIR=$(CAPTURE_DIR) $(call layout,flow/capture_report.tcl,$(CAPTURE_DIR)/capture_$*.log) || \
+		{ rm -f $@; tail -n 5 $(CAPTURE_DIR)/capture_$*.log; exit 1; }
+	@test -s $@ || { echo "capture_report: no report for $*"; exit 1; }

@@ -35,11 +35,6 @@ read_db $::env(FLOW_DIR)/6_eco.odb
 read_sdc $sdf_dir/view_$mode.sdc
 set_propagated_clock [all_clocks]
 
-# scan capture takes scan_en low between shifts, so the scan enable tree is timed with its slews and not as a constant
-if {$mode eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
-}
-
 # sign-off's extraction of the final layout, at this corner's capacitance
 source $::env(ROOT)/flow/parasitics.tcl
 set spef $sdf_dir/rosetown_${corner}_$mode.spef
