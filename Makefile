@@ -216,8 +216,10 @@ doc/layout.png: $(FLOW_DIR)/7_final.gds flow/layout_picture.py
 # views for the level above: layout, abstract, timing and parasitics at each corner, netlist and constraints
 HANDOFF_DIR ?= $(ROOT)/build/handoff
 CORNERS := slow typical fast
+MODEL_MODES := func shift
+MODEL_FILES := $(foreach corner,$(CORNERS),$(MODEL_MODES:%=$(HANDOFF_DIR)/rosetown_$(corner)_%.lib))
 .PHONY: handoff
-handoff: $(HANDOFF_DIR)/rosetown.gds $(CORNERS:%=$(HANDOFF_DIR)/rosetown_%.lib) $(MODES:%=$(HANDOFF_DIR)/rosetown_%.sdc) \
+handoff: $(HANDOFF_DIR)/rosetown.gds $(MODEL_FILES) $(MODES:%=$(HANDOFF_DIR)/rosetown_%.sdc) \
 	$(HANDOFF_DIR)/model_check.rpt sdf
 
 $(HANDOFF_DIR)/rosetown.gds: $(FLOW_DIR)/rosetown.gds
@@ -228,14 +230,23 @@ $(HANDOFF_DIR)/rosetown_%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/view.sdc: constraints/func.sdc
+$(HANDOFF_DIR)/view_%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	grep -v "^set_driving_cell" $< > $@
 
-# the typical session also writes the abstract and the netlist
-$(HANDOFF_DIR)/rosetown_%.lib: $(FLOW_DIR)/6_eco.odb $(FLOW_DIR)/6_eco.spef $(HANDOFF_DIR)/view.sdc flow/handoff.tcl \
-		flow/parasitics.tcl
-	CORNER=$* HANDOFF_DIR=$(HANDOFF_DIR) $(call layout,flow/handoff.tcl,$(HANDOFF_DIR)/rosetown_$*.log)
+# timing models, one session a corner and mode, with the derates and the forwarded clock folded in
+# bist takes the func model, whose arcs it shares at every corner, and the model check times that model in mode bist.
+# Each func session also writes the corner's parasitics, and the typical one the abstract and the netlist.
+define model_rule
+$(HANDOFF_DIR)/rosetown_$(1)_$(2).lib: $(FLOW_DIR)/6_eco.odb $(FLOW_DIR)/6_eco.spef $(HANDOFF_DIR)/view_$(2).sdc \
+		flow/handoff.tcl flow/parasitics.tcl flow/model_liberty.py
+	CORNER=$(1) MODE=$(2) HANDOFF_DIR=$(HANDOFF_DIR) \
+		$$(call layout,flow/handoff.tcl,$(HANDOFF_DIR)/rosetown_$(1)_$(2).log) || \
+		{ tail -n 5 $(HANDOFF_DIR)/rosetown_$(1)_$(2).log; exit 1; }
+	python3 flow/model_liberty.py $(HANDOFF_DIR)/model_writer_$(1)_$(2).lib $(HANDOFF_DIR)/model_forwarded_$(1)_$(2).lib \
+		$(HANDOFF_DIR)/view_$(2).sdc $$@
+endef
+$(foreach corner,$(CORNERS),$(foreach mode,$(MODEL_MODES),$(eval $(call model_rule,$(corner),$(mode)))))
 
 # delays of the final layout for simulation, at the slow and fast corners in the shift and bist modes
 # The layout is read as it stands and only its content hash is a prerequisite, as for the simulation netlist, so that
@@ -262,20 +273,33 @@ $(SDF_DIR)/rosetown_$(1)_$(2).sdf: $(SDF_DIR)/layout.hash $(SDF_DIR)/view_$(2).s
 endef
 $(foreach corner,$(SDF_CORNERS),$(foreach mode,$(SDF_MODES),$(eval $(call sdf_rule,$(corner),$(mode)))))
 
-# each timing view against flat timing of the final layout at the ports, one session a view and corner
+# each timing model against flat timing of the final layout at the ports, one session a view, corner and mode
+MODEL_CHECK_FILES := $(foreach view,flat model,$(foreach corner,$(CORNERS), \
+	$(MODES:%=$(HANDOFF_DIR)/model_check_$(view)_$(corner)_%.txt)))
 .PHONY: model_check
 model_check: $(HANDOFF_DIR)/model_check.rpt
 
-.SECONDARY: $(CORNERS:%=$(HANDOFF_DIR)/model_check_flat_%.txt) $(CORNERS:%=$(HANDOFF_DIR)/model_check_model_%.txt)
+model_mode = $(if $(filter $(1),$(MODEL_MODES)),$(1),func)
 
-$(HANDOFF_DIR)/model_check_flat_%.txt: $(FLOW_DIR)/6_eco.odb $(HANDOFF_DIR)/rosetown_%.lib flow/model_check.tcl
-	CORNER=$* VIEW=flat HANDOFF_DIR=$(HANDOFF_DIR) $(call layout,flow/model_check.tcl,$(HANDOFF_DIR)/model_check_flat_$*.log)
+# flat timing reads the parasitics of the corner's func session, and the model's top the typical session's netlist
+define model_check_rule
+$(HANDOFF_DIR)/model_check_flat_$(1)_$(2).txt: $(HANDOFF_DIR)/rosetown_$(1)_func.lib $(HANDOFF_DIR)/view_$(2).sdc \
+		flow/model_check.tcl
+	CORNER=$(1) MODE=$(2) VIEW=flat HANDOFF_DIR=$(HANDOFF_DIR) \
+		$$(call layout,flow/model_check.tcl,$(HANDOFF_DIR)/model_check_flat_$(1)_$(2).log) || \
+		{ rm -f $$@; tail -n 5 $(HANDOFF_DIR)/model_check_flat_$(1)_$(2).log; exit 1; }
 
-$(HANDOFF_DIR)/model_check_model_%.txt: $(HANDOFF_DIR)/model_check_flat_%.txt
-	CORNER=$* VIEW=model HANDOFF_DIR=$(HANDOFF_DIR) $(call layout,flow/model_check.tcl,$(HANDOFF_DIR)/model_check_model_$*.log)
+$(HANDOFF_DIR)/model_check_model_$(1)_$(2).txt: $(HANDOFF_DIR)/rosetown_$(1)_$(call model_mode,$(2)).lib \
+		$(HANDOFF_DIR)/rosetown_typical_func.lib $(HANDOFF_DIR)/view_$(2).sdc flow/model_check.tcl
+	CORNER=$(1) MODE=$(2) MODEL_MODE=$(call model_mode,$(2)) VIEW=model HANDOFF_DIR=$(HANDOFF_DIR) \
+		$$(call layout,flow/model_check.tcl,$(HANDOFF_DIR)/model_check_model_$(1)_$(2).log) || \
+		{ rm -f $$@; tail -n 5 $(HANDOFF_DIR)/model_check_model_$(1)_$(2).log; exit 1; }
+endef
+$(foreach corner,$(CORNERS),$(foreach mode,$(MODES),$(eval $(call model_check_rule,$(corner),$(mode)))))
 
-$(HANDOFF_DIR)/model_check.rpt: $(CORNERS:%=$(HANDOFF_DIR)/model_check_model_%.txt) flow/model_compare.py
-	python3 flow/model_compare.py $(HANDOFF_DIR) $(CORNERS) > $@.new && mv $@.new $@ || { cat $@.new; exit 1; }
+$(HANDOFF_DIR)/model_check.rpt: $(MODEL_CHECK_FILES) flow/model_compare.py
+	python3 flow/model_compare.py $(HANDOFF_DIR) --modes $(MODES) --corners $(CORNERS) > $@.new && mv $@.new $@ || \
+		{ cat $@.new; rm -f $@.new; exit 1; }
 	cat $@
 
 # continuous integration: the full flow through the last repairs, its checks, and the equivalence of its netlist

@@ -17,8 +17,8 @@ The hand-off views are generated from the repository by make and are never commi
      - layout of the die: the routed design with the standard-cell, I/O and SRAM layouts merged in, the kit's seal ring, and fill on Activ, GatPoly and Metal1 to Metal5 outside every cell
    * - ``rosetown.lef``
      - abstract of the die, with its outline and the ports on the pad pins of the I/O cells
-   * - ``rosetown_<corner>.lib``
-     - timing model of the die at one corner
+   * - ``rosetown_<corner>_<mode>.lib``
+     - timing model of the die at one corner, with on-chip variation in its arcs, for mode ``func`` (which also serves ``bist``) or ``shift``, as given in Timing models
    * - ``rosetown.v``
      - final netlist with the pad ring, the scan chains and every cell added by the flow
    * - ``rosetown_<corner>.spef``
@@ -91,46 +91,75 @@ The build needs the kit under ``PDK_ROOT`` (default ``/opt/pdk``), the layout pl
 How the views are made
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Every view is written from the database of the last ECO stage, or from the stream made of it, never from an earlier stage. The layout tool writes the netlist, the abstract and the timing models, one corner a session, because with several corners loaded a model takes the slow corner's clock-to-output at the fast corner. The parasitics are the extraction that sign-off makes of the final layout, with the same rules and via resistances, scaled to the corner. The timing models are written from the ``func`` constraints without the board's driving cell, which would otherwise be counted into every input arc. The GDS is the stream that sign-off checks, with the seal ring and fill in the top cell. The SDF files are written by the layout tool's timer from the same database and scaled extraction, with the reset arcs and the arcs that case analysis holds still. The kit's SRAM timing model has no arc from ``A_BIST_CLK`` to ``A_DOUT``, so each ``A_CLK`` arc is repeated for it, which holds because both pins are on one net. The bond pads, which have no simulation model, and the zero-delay wires from the output pads to the ports are left out.
+Every view is written from the database of the last ECO stage, or from the stream made of it, never from an earlier stage. The layout tool writes the netlist, the abstract and the timing models, one corner a session, because with several corners loaded a model takes the slow corner's clock-to-output at the fast corner. The parasitics are the extraction that sign-off makes of the final layout, with the same rules and via resistances, scaled to the corner. The timing models are written from each mode's constraints without the board's driving cell, which would otherwise be counted into every input arc. The GDS is the stream that sign-off checks, with the seal ring and fill in the top cell. The SDF files are written by the layout tool's timer from the same database and scaled extraction, with the reset arcs and the arcs that case analysis holds still. The kit's SRAM timing model has no arc from ``A_BIST_CLK`` to ``A_DOUT``, so each ``A_CLK`` arc is repeated for it, which holds because both pins are on one net. The bond pads, which have no simulation model, and the zero-delay wires from the output pads to the ports are left out.
+
+Timing models
+~~~~~~~~~~~~~
+
+A timing model holds the die as one Liberty cell, ``rosetown``, at one corner. Mode ``shift`` has a model of its own, with the shift clock, ``tx_clk`` divided by 1 and ``scan_en`` timed. Mode ``bist`` has the pin settings, clocks and port budgets of ``func`` and is timed with the ``func`` model. The layout tool wrote the same arcs for both modes at every corner of the release layout, and the model check holds the ``func`` model to flat timing in mode ``bist``.
+
+A model is timed with the hand-off SDC of its mode, changed in two places. The ``tx_clk`` generated clock is created on the ``tx_clk`` pin of the model instance instead of ``u_core.u_tx.u_tx_clock_buffer.u_cell/X``, and in ``func`` the ``set_case_analysis`` on the SRAMs' ``A_BIST_MEN`` pins is left out, because those pins are inside the model.
+
+The on-chip variation of the SDC is in the arcs. The layout tool writes each delay arc twice, the early group marked by an ``sdf_cond``, and applies the derates to its setup, hold and pulse width checks but not to its delay arcs or clock tree paths. The flow therefore scales every late delay and clock tree table by the late derate (1.05) and every early one by the early derate (0.95), and leaves the output slews as written. A design-wide derate at the level above must be set back to 1.0 on the model, early and late, for example with ``set_timing_derate -late 1.0 -cell_delay [get_lib_cells rosetown_slow_func/rosetown]``, or the model's delays are derated twice.
+
+``tx_clk`` leaves the model through an arc from the rising edge of ``core_clk``, which gives the forwarded clock its latency at the pin, rising and falling. The flow takes this arc from a second model written with ``tx_clk`` as a data output of ``core_clk``, because the layout tool writes no arc to the pin of a generated clock. The cell also holds a ``generated_clock`` group that names ``core_clk`` as master pin and the division of the mode. OpenROAD's timer does not create the clock from that group, so the ``create_generated_clock`` of the SDC is still needed, and the clock then takes its latency through the arc. The data and ``tx_clk`` share the first part of the ``core_clk`` tree, from which flat timing removes the derates as clock reconvergence pessimism. A model can't do that, so on the output bus in ``func`` and ``bist`` it reads worse than flat timing by that credit, 0.136 ns (slow), 0.089 ns (typical) and 0.067 ns (fast), and by at most 10 ps more.
+
+``rst_n`` and ``tap_trst_n`` are bounded by the constraints to 6.451 ns from the pin, with the clock latency ignored and no hold check, because the release of ``rst_n`` passes a reset synchronizer and ``tap_trst_n`` is asynchronous to ``tap_tck``. No Liberty arc can hold a bound that ignores the latency inside the cell. The layout tool writes a setup arc for each reset against its clock at the model's pin (``core_clk`` rising, ``tap_tck`` on both edges) from the recovery checks of the flops that the reset clears, with the clock latency inside the die included, and no hold arc. A level above that applies the bound with ``-ignore_clock_latency`` to the model reads it optimistic by up to 2.17 ns. The bound is met inside the die, and its flat slack, given below, is the figure that stands for both pins. The arcs hold for what they express, the release timed against the clock at the pin, and a level above that releases a reset synchronously to its clock times it against them.
 
 Timing models against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make model_check`` times the final layout flat and the timing model alone at each corner, under the same ``func`` constraints, and compares the worst setup and hold slack at every constrained port. Three properties of the models follow from it, and a user of the models must allow for each of them.
+``make model_check`` times the final layout flat and each timing model alone, at every corner in each of the modes ``func``, ``shift`` and ``bist``, one session for each view, corner and mode. Flat timing reads the final database, sign-off's extraction scaled to the corner and the mode's constraints without the board's driving cell. The model is instanced as the one cell of a top with the same ports, under the same constraints changed as Timing models gives, with the derates set back to 1.0 on the model. At every port with an input or output delay the check takes the worst setup and hold slack over the paths that end at a timing check. It also takes the latency of ``tx_clk`` at its pin in ``func`` and ``bist`` (in ``shift`` the pin has an output delay of its own and is compared as a port), and times each reset once more as a recovery check against its clock at the pin. The check fails where a figure lies outside the pass bar, or where a port or a figure is timed in one view only.
 
-* The models carry no on-chip variation. The SDC's timing derates must be applied to them as to the flat design. With the derates the input buses, the TAP inputs and ``tap_tdo`` agree with flat timing within 0.005 ns at every corner.
-* The models have no arc from ``core_clk`` to ``tx_clk``. The forwarded clock must be given the latency below as source latency on the model's ``tx_clk`` pin. With it the output bus reads pessimistic by up to 0.19 ns on setup and on hold, because flat timing removes the common part of the ``core_clk`` tree from the launch of the data and of ``tx_clk``.
-* The models are optimistic at ``rst_n`` and ``tap_trst_n``, whose constraint is a maximum delay that ignores the clock latency. The flat figure stands for these two pins.
+A model may read a figure at most 5 ps better than flat timing and at most 15 ps worse. Both figures are rounded to 1 ps, and the models' tables, interpolated at the board's 5 pF between their load points, give the flat delay of the output bus within 1 ps, so 5 ps is more than a sound model gains. On the worse side, the layout tool's late clock-to-output arcs lie up to 7 ps above flat timing at the slow corner (2 ps typical, 1 ps fast), at the tables' own load points as well. The bar is twice that, rounded up, so that a later layout with a slower clock tree still passes. Where flat timing takes a clock reconvergence credit on a path, the worse side of the bar grows by that credit. A model that reads a port worse than flat timing costs the level above some margin and never hides a failing path, which is why the bar is wider on that side.
 
 .. list-table:: Model against flat timing, largest difference of each kind (model minus flat, a negative value is pessimistic)
    :header-rows: 1
 
-   * - Ports
+   * - Figures
+     - Modes
      - Slow
      - Typical
      - Fast
-   * - ``rx_data``, ``rx_ctrl``, ``tap_tdi``, ``tap_tms``
+   * - ``rx_data``, ``rx_ctrl``, ``tap_tdi``, ``tap_tms``, setup and hold
+     - all
+     - +0.001 ns
+     - -0.001 ns
+     - -0.001 ns
+   * - ``scan_en``, setup and hold
+     - ``shift``
      - 0.000 ns
      - 0.000 ns
      - 0.000 ns
-   * - ``tap_tdo``
+   * - ``tap_tdo``, setup and hold
+     - all
      - -0.003 ns
      - -0.004 ns
+     - -0.002 ns
+   * - ``tx_data``, ``tx_ctrl``, setup and hold
+     - ``func``, ``bist``
+     - -0.145 ns
+     - -0.094 ns
+     - -0.070 ns
+   * - ``tx_data``, ``tx_ctrl``, ``tx_clk``, setup and hold
+     - ``shift``
+     - -0.007 ns
      - -0.003 ns
-   * - ``tx_data``, ``tx_ctrl``
-     - -0.187 ns
-     - -0.120 ns
-     - -0.085 ns
-   * - ``tap_trst_n``
-     - +0.842 ns
-     - +0.533 ns
-     - +0.353 ns
-   * - ``rst_n``
-     - +2.281 ns
-     - +1.437 ns
-     - +0.945 ns
+     - -0.003 ns
+   * - ``tx_clk`` latency, late and early
+     - ``func``, ``bist``
+     - +0.007 ns, -0.001 ns
+     - +0.002 ns, -0.001 ns
+     - +0.002 ns, -0.001 ns
+   * - ``rst_n``, ``tap_trst_n`` as recovery checks
+     - all
+     - 0.000 ns
+     - 0.000 ns
+     - 0.000 ns
 
-.. list-table:: Latency of ``tx_clk`` at its pin from the ``core_clk`` pin, with the derates
+A later ``tx_clk`` latency is pessimistic, since the late latency times hold on the output bus. The figures were made by ``make model_check`` on the layout rebuilt from commit d582584, in which mode ``shift`` times ``scan_en``, as the run record Timing models per mode, with the derates and the forwarded clock gives.
+
+.. list-table:: Latency of ``tx_clk`` at its pin from the ``core_clk`` pin, flat timing with the derates
    :header-rows: 1
 
    * - Corner
@@ -139,22 +168,44 @@ Timing models against flat timing
      - Early rise
      - Early fall
    * - slow
-     - 7.030 ns
-     - 6.739 ns
-     - 6.297 ns
-     - 6.041 ns
+     - 6.853 ns
+     - 6.567 ns
+     - 6.101 ns
+     - 5.850 ns
    * - typical
-     - 4.285 ns
-     - 3.911 ns
-     - 3.827 ns
-     - 3.494 ns
+     - 4.195 ns
+     - 3.824 ns
+     - 3.723 ns
+     - 3.393 ns
    * - fast
-     - 2.901 ns
-     - 2.544 ns
-     - 2.585 ns
-     - 2.264 ns
+     - 2.871 ns
+     - 2.517 ns
+     - 2.536 ns
+     - 2.217 ns
 
-The figures come from the layout of the release. The models were compared in mode ``func`` alone.
+.. list-table:: Slack of the reset bounds, flat timing and as the model reads it, in every mode that times the pin
+   :header-rows: 1
+
+   * - Port
+     - Slow
+     - Typical
+     - Fast
+   * - ``rst_n``, flat (stands)
+     - 5.450 ns
+     - 5.839 ns
+     - 6.059 ns
+   * - ``rst_n``, model
+     - 7.618 ns
+     - 7.189 ns
+     - 6.943 ns
+   * - ``tap_trst_n``, flat (stands)
+     - 4.379 ns
+     - 5.158 ns
+     - 5.637 ns
+   * - ``tap_trst_n``, model
+     - 5.593 ns
+     - 5.914 ns
+     - 6.123 ns
 
 Die and pad ring
 ----------------
@@ -415,7 +466,7 @@ Operating modes
      - ``constraints/shift.sdc``
      - ``rosetown_shift.sdc``
 
-``func`` and ``bist`` have the same pin settings, clocks and port budgets. Memory BIST runs in the functional configuration, so on a board both files apply at once and ``bist`` only adds the internal paths of the test. Only the shift is timed in test mode. A capture cycle, with ``test_mode`` at 1 and ``scan_en`` at 0, is covered by none of the three files.
+``func`` and ``bist`` have the same pin settings, clocks and port budgets. Memory BIST runs in the functional configuration, so on a board both files apply at once and ``bist`` only adds the internal paths of the test. In test mode ``shift`` times the shift and the capture cycle together, since it leaves ``scan_en`` free as an input within the 16 ns pin budget, so a capture with ``scan_en`` at 0 is timed at the shift rate at both corners, the scan enable tree included.
 
 Board conditions and port timing
 --------------------------------
@@ -520,7 +571,7 @@ The scan chains are loaded and unloaded as follows.
 #. Set ``scan_en`` to 0 for one ``core_clk`` cycle (capture), then back to 1.
 #. Shift the captured values out while the next pattern goes in.
 
-The shift is timed by ``rosetown_shift.sdc`` at 25 MHz. The capture cycle is timed by no SDC, so the capture clock should be slowed to the shift rate. ``scan_en`` settles to every flop within the 40 ns period, as the ``shift`` mode's timing shows, but the change of ``scan_en`` ahead of the capture edge is not a timed path.
+Shift and capture are both timed by ``rosetown_shift.sdc`` at 25 MHz, so the capture clock must run at the shift rate. ``scan_en`` may change from 0 ns to 16 ns after the ``core_clk`` edge at the pins. Four delay cells behind its pad keep the scan enable tree behind the clock tree, so a change right at the edge still meets hold at every flop.
 
 Known misses
 ------------
@@ -533,18 +584,21 @@ The items below are known and not mended in this release. None of them fails a c
    * - Item
      - Effect
      - What to do
-   * - Timing models carry no on-chip variation and no ``core_clk`` to ``tx_clk`` arc
-     - without the derates and the latency a model reads up to 0.27 ns optimistic at ``tap_tdo`` and 3.7 ns pessimistic on the output bus
-     - apply the SDC's derates and the ``tx_clk`` latency of Timing models against flat timing
+   * - Timing models on the output bus in ``func`` and ``bist``
+     - the models keep the derates on the part of the ``core_clk`` tree that the data and ``tx_clk`` share, and read up to 0.145 ns worse than flat timing
+     - none; flat timing gives the margin back
    * - Timing models at ``rst_n`` and ``tap_trst_n``
-     - up to 2.28 ns optimistic
-     - use the flat figures
+     - the bound from the pin that ignores the clock latency can't be carried by an arc, and the models read it up to 2.17 ns optimistic
+     - use the flat slack of the bound, as Timing models gives
+   * - Derates at the level above
+     - the models carry the derates, and a design-wide derate applied to them counts twice
+     - set the derate of the model cell back to 1.0, early and late
    * - SDF files carry no on-chip variation, and the BIST clock arcs of the SRAMs are copies of their functional clock arcs
      - gate-level runs with them are not a timing sign-off
      - use static timing for sign-off
-   * - Capture cycle in test mode
-     - timed by none of the three SDC files. The simulation with layout delays matches the zero-delay netlist at both corners in every flop but the 704 SRAM read-data registers, whose captures depend on the SRAM model's checks of random BIST-port data
-     - capture at the shift rate
+   * - SRAM read registers in the scan capture simulation
+     - the simulation with layout delays matches the zero-delay netlist at both corners in every flop but the 704 SRAM read-data registers, whose captures depend on the SRAM model's checks of random BIST-port data. Their capture paths are timed in ``shift`` (hold at least 1.6 ns)
+     - mask these registers in the pattern set
    * - SRAM power
      - an estimate from the Liberty models, which weight an access by independent enable duties. Counting every enabled cycle as an access gives at most 1.84 mW instead of 0.06 mW at the peak
      - allow 2 mW more core power at the peak
