@@ -1,7 +1,7 @@
 Rosetown-TCAL design review
 ===========================
 
-The plan was reviewed before any design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it step by step (area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards), recomputed its budgets, and reported only faults that they could show with a failing case. Findings R1 to R15 came from that review. A second review of the revised plan, done the same way, found R16 to R19. A third, of the changed clock gating and floorplan sections after the first complete sign-off, found R20 to R29. Every fix below is in the plan and the specification, and the last column names the testbench run or flow run that is to show it. The reviewers found sound the slice framing, FIFO occupancy at frequency offsets, the seed mapping and pass counts, the local-maximum rule, the widths of sums, addresses and coefficients, the spy and list capacities, the SRAM read stage, the bus budgets, the IR scaling and the pad slots.
+The plan was reviewed before any design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it step by step (area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards), recomputed its budgets, and reported only faults that they could show with a failing case. Findings R1 to R15 came from that review. A second review of the revised plan, done the same way, found R16 to R19. A third, of the changed clock gating and floorplan sections after the first complete sign-off, found R20 to R29. R30 was found after release 1.0, when the test mode constraints were read against the scan procedure. Every fix below is in the plan and the specification, and the last column names the testbench run or flow run that is to show it. The reviewers found sound the slice framing, FIFO occupancy at frequency offsets, the seed mapping and pass counts, the local-maximum rule, the widths of sums, addresses and coefficients, the spy and list capacities, the SRAM read stage, the bus budgets, the IR scaling and the pad slots.
 
 .. list-table::
    :header-rows: 1
@@ -157,5 +157,10 @@ The plan was reviewed before any design work by reviewers who had no part in it 
      - minor
      - The cause is restated: the wires that run round an SRAM's end, such as those between the list buffer and the tx formatter. The gap is kept, and the global route still overflows these channels by a few tracks with 10 um and with 40 um alike.
      - global route congestion map; detailed route with no violation
+   * - R30
+     - The ``shift`` constraints held ``scan_en`` at 1 and the functional ones held ``test_mode`` at 0, so the capture cycle had no setup or hold check in any mode. Timed on the release 1.0 layout with ``scan_en`` free, 2,415 scan enable pins missed hold at the fast corner (-0.860 ns) and 1,724 at the slow one (-1.866 ns), because the scan enable tree from its pad was about 1 ns faster than the clock tree.
+     - serious
+     - ``shift`` leaves ``scan_en`` free as an input within its 16 ns pin budget, so one mode times shift and capture. The flow's input hold step put four delay cells behind the ``scan_en`` pad, and the layout was rebuilt from placement on. Worst scan enable hold is now +0.188 ns fast and +0.765 ns slow, and every class of capture path meets hold at both corners.
+     - ``make capture_report``; sign-off, slack in ``shift``
 
 Later work that changes the architecture is reviewed the same way, and its findings are added to this table.

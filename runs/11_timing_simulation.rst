@@ -33,9 +33,9 @@ Delays
 
 ``flow/sdf.tcl`` reads the libraries of one corner, the final database and the constraints of one mode without the
 board's driving cell, since the testbench drives the ports with sharp edges. Clocks are propagated. In the shift mode
-the case value on ``scan_en`` is taken off, because the capture cycle drives it low, and with the constant in place the
+the case value on ``scan_en`` was taken off, because the capture cycle drives it low, and with the constant in place the
 timer gave the scan enable tree other wire delays (0.017 ns against 0.025 ns from the pad to its first buffers, slow
-corner). The SDF is written with the reset arcs and the arcs that case analysis holds still, which the timer otherwise
+corner). The ``shift`` constraints have left ``scan_en`` free since release 1.1, so the step is gone. The SDF is written with the reset arcs and the arcs that case analysis holds still, which the timer otherwise
 writes as 0 (15,636 rows in the bist mode). In a probe, reading ``6_final.odb`` instead of ``6_eco.odb`` gave the same
 file byte for byte.
 
@@ -219,8 +219,10 @@ Not checked
 
 * At the slow corner the simulator could not place the SRAMs' negative setup limits, and how it then checks those
   pins was not examined. The SRAMs' ``A_BIST_CLK`` read delays are those of ``A_CLK``, since the kit gives none.
-* The 704 SRAM read registers are not compared in the scan run, so capture paths from the SRAMs are covered by
-  static timing alone.
+* The 704 SRAM read registers are not compared in the scan run. When this record was written no mode timed the
+  capture cycle, so their capture paths, and every other capture path, had no static timing either, and the earlier
+  wording of this item, that static timing covered them, was wrong. The ``shift`` mode has timed capture since release
+  1.1 (``runs/17_scan_capture.rst``).
 * Wires from the ports to the pads have no extracted parasitics (77 nets) and are simulated at 0 ns. The pads' own
   arcs come from their Liberty.
 * On-chip variation is not in the delays. The typical corner was not simulated.
