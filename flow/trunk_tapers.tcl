@@ -259,29 +259,64 @@ proc widen_trunk_tapers {limit_um} {
             }
         }
 
-        # the new metal, and the area around it that the rule keeps clear
-        set boxes {}
-        set areas {}
-        foreach index $widened {
-            foreach segment [dict get [lindex $paths $index] segments] {
-                lassign $segment layer from to
-                set rule [$ndr getLayerRule $layer]
-                set half [expr {[$rule getWidth] / 2}]
-                set box [list $layer [expr {min([lindex $from 0], [lindex $to 0]) - $half}] \
-                    [expr {min([lindex $from 1], [lindex $to 1]) - $half}] \
-                    [expr {max([lindex $from 0], [lindex $to 0]) + $half}] \
-                    [expr {max([lindex $from 1], [lindex $to 1]) + $half}] [$rule getSpacing]]
-                lappend boxes $box
-                lassign $box layer x0 y0 x1 y1 spacing
-                lappend areas [list $layer [expr {$x0 - $spacing}] [expr {$y0 - $spacing}] [expr {$x1 + $spacing}] \
-                    [expr {$y1 + $spacing}]]
+        # short narrow paths at the ends of the widened ones
+        # where the first try leaves a notch between a widened step and a short taper beside it, the second try widens
+        # the short paths that meet the widened ones as well
+        set extended $widened
+        for {set round 0} {$round < 2} {incr round} {
+            set ends {}
+            foreach index $extended {
+                foreach segment [dict get [lindex $paths $index] segments] {
+                    lassign $segment layer from to
+                    dict set ends [list $layer $from] 1
+                    dict set ends [list $layer $to] 1
+                }
+            }
+            set index -1
+            foreach path $paths {
+                incr index
+                if {[dict get $path rule] ne "" || $index in $extended} continue
+                set length 0
+                set touches 0
+                foreach segment [dict get $path segments] {
+                    lassign $segment layer from to
+                    incr length [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]
+                    if {[dict exists $ends [list $layer $from]] || [dict exists $ends [list $layer $to]]} { set touches 1 }
+                }
+                if {$touches && $length <= $limit} { lappend extended $index }
             }
         }
-        lappend plans [dict create net $net entries $entries widened $widened steps $steps boxes $boxes areas $areas]
+
+        # the new metal, and the area around it that the rule keeps clear
+        set tries [list $widened]
+        if {[llength $extended] > [llength $widened]} { lappend tries $extended }
+        set boxes {}
+        set areas {}
+        foreach try $tries {
+            set try_boxes {}
+            foreach index $try {
+                foreach segment [dict get [lindex $paths $index] segments] {
+                    lassign $segment layer from to
+                    set rule [$ndr getLayerRule $layer]
+                    set half [expr {[$rule getWidth] / 2}]
+                    set box [list $layer [expr {min([lindex $from 0], [lindex $to 0]) - $half}] \
+                        [expr {min([lindex $from 1], [lindex $to 1]) - $half}] \
+                        [expr {max([lindex $from 0], [lindex $to 0]) + $half}] \
+                        [expr {max([lindex $from 1], [lindex $to 1]) + $half}] [$rule getSpacing]]
+                    lappend try_boxes $box
+                    lassign $box layer x0 y0 x1 y1 spacing
+                    lappend areas [list $layer [expr {$x0 - $spacing}] [expr {$y0 - $spacing}] \
+                        [expr {$x1 + $spacing}] [expr {$y1 + $spacing}]]
+                }
+            }
+            lappend boxes $try_boxes
+        }
+        lappend plans [dict create net $net entries $entries tries $tries steps $steps boxes $boxes areas $areas]
     }
     if {![llength $plans]} {
         puts "trunk tapers: no narrow step over $limit_um um"
-        return [llength $left]
+        foreach line $left { puts "    $line" }
+        return [lmap line $left { lindex $line 0 }]
     }
     set near [metal_near [concat {*}[lmap plan $plans { dict get $plan areas }]]]
 
@@ -289,35 +324,45 @@ proc widen_trunk_tapers {limit_um} {
     set widened_nets 0
     foreach plan $plans {
         set net [dict get $plan net]
+        set outcome ""
+        foreach try [dict get $plan tries] try_boxes [dict get $plan boxes] {
 
-        # other metal inside the rule's spacing
-        set crowded 0
-        foreach box [dict get $plan boxes] {
-            lassign $box layer x0 y0 x1 y1 spacing
-            foreach shape $near {
-                lassign $shape owner shape_layer sx0 sy0 sx1 sy1
-                if {$owner eq $net || $shape_layer ne $layer} continue
-                set dx [expr {max(0, $sx0 - $x1, $x0 - $sx1)}]
-                set dy [expr {max(0, $sy0 - $y1, $y0 - $sy1)}]
-                if {$dx * $dx + $dy * $dy < $spacing * $spacing} { incr crowded }
+            # other metal inside the rule's spacing
+            set crowded 0
+            foreach box $try_boxes {
+                lassign $box layer x0 y0 x1 y1 spacing
+                foreach shape $near {
+                    lassign $shape owner shape_layer sx0 sy0 sx1 sy1
+                    if {$owner eq $net || $shape_layer ne $layer} continue
+                    set dx [expr {max(0, $sx0 - $x1, $x0 - $sx1)}]
+                    set dy [expr {max(0, $sy0 - $y1, $y0 - $sy1)}]
+                    if {$dx * $dx + $dy * $dy < $spacing * $spacing} { incr crowded }
+                }
             }
-        }
-        if {$crowded} {
-            lappend left "[$net getName] ($crowded shapes of other metal within the rule's spacing)"
-            continue
-        }
+            if {$crowded} {
+                set outcome "$crowded shapes of other metal within the rule's spacing"
+                continue
+            }
 
-        # router violations around the new metal, before and after
-        set xs [concat {*}[lmap box [dict get $plan boxes] { list [lindex $box 1] [lindex $box 3] }]]
-        set ys [concat {*}[lmap box [dict get $plan boxes] { list [lindex $box 2] [lindex $box 4] }]]
-        set area [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
-            [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
-        set before [drc_count $area]
-        write_wire_entries [$net getWire] [dict get $plan entries] [dict get $plan widened] [$net getNonDefaultRule]
-        set after [drc_count $area]
-        if {$after > $before} {
-            write_wire_entries [$net getWire] [dict get $plan entries] {} [$net getNonDefaultRule]
-            lappend left "[$net getName] ($after router violations at the rule's width, $before before)"
+            # router violations around the new metal, before and after
+            set xs [concat {*}[lmap box $try_boxes { list [lindex $box 1] [lindex $box 3] }]]
+            set ys [concat {*}[lmap box $try_boxes { list [lindex $box 2] [lindex $box 4] }]]
+            set area [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] \
+                [expr {[tcl::mathfunc::min {*}$ys] - $margin}] [expr {[tcl::mathfunc::max {*}$xs] + $margin}] \
+                [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
+            set before [drc_count $area]
+            write_wire_entries [$net getWire] [dict get $plan entries] $try [$net getNonDefaultRule]
+            set after [drc_count $area]
+            if {$after > $before} {
+                write_wire_entries [$net getWire] [dict get $plan entries] {} [$net getNonDefaultRule]
+                set outcome "$after router violations at the rule's width, $before before"
+                continue
+            }
+            set outcome widened
+            break
+        }
+        if {$outcome ne "widened"} {
+            lappend left "[$net getName] ($outcome)"
             continue
         }
         incr widened_steps [dict get $plan steps]
@@ -327,5 +372,5 @@ proc widen_trunk_tapers {limit_um} {
     puts "trunk tapers: $widened_steps narrow steps over $limit_um um widened on $widened_nets nets,\
         [llength $left] nets left"
     foreach line $left { puts "    $line" }
-    return [llength $left]
+    return [lmap line $left { lindex $line 0 }]
 }
