@@ -336,3 +336,4 @@ include signoff/checks.mk
 include tools/sim.mk
 include signoff/signoff.mk
 include flow/reports.mk
+include flow/fill_timing.mk

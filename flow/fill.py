@@ -9,6 +9,7 @@ parser.add_argument("source")
 parser.add_argument("target")
 parser.add_argument("--threads", type=int, default=3)
 parser.add_argument("--metal-density", type=float, default=0.45)
+parser.add_argument("--clearance", default="Metal4:1.0,Metal5:1.0")
 arguments = parser.parse_args()
 
 layout = db.Layout()
@@ -123,7 +124,7 @@ trimming = f"""
     markers = {checking}"""
 script = f"""
     var metal = metal_0 + metal_2 + metal_23 + metal_24;
-    var blocked = (metal.rectilinear + metal.non_rectilinear.extents).sized(space) + keep_out;
+    var blocked = (metal.rectilinear + metal.non_rectilinear.extents).sized(clearance) + keep_out;
     var area = (_tile.sized(4000) & inside) - blocked;
     var found = (area.sized(-half).sized(half) & area) & grid;
     {opening}
@@ -136,6 +137,14 @@ script = f"""
 # Each tile is filled up to the target density and no further. Where its free area would overshoot, whole pieces are
 # dropped by an ordered dither on their grid cell, which spreads the rest evenly
 dither = [[0, 8, 2, 10], [12, 4, 14, 6], [3, 11, 1, 9], [15, 7, 13, 5]]
+
+# clearance to drawn metal
+# Fill at the least space lines both sides of the long top-layer wires, which is where the grounded fill added the most
+# capacitance, so Metal4 and Metal5 keep it further off
+clearances = {f"Metal{number}": space for number in range(1, 6)}
+for entry in filter(None, arguments.clearance.split(",")):
+    name, value = entry.split(":")
+    clearances[name] = max(space, um(float(value)))
 trans = manhattan(shapes(26, 0))
 for number, layer in [(1, 8), (2, 10), (3, 30), (4, 50), (5, 67)]:
     started = time.time()
@@ -163,6 +172,7 @@ for number, layer in [(1, 8), (2, 10), (3, 30), (4, 50), (5, 67)]:
     processor.output("pieces", pieces)
     processor.output("drawn", drawn)
     processor.var("space", space)
+    processor.var("clearance", clearances[f"Metal{number}"])
     processor.var("width", width)
     processor.var("half", width // 2)
     processor.var("grid_step", grid_step)

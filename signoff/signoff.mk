@@ -13,12 +13,12 @@ ci-function:
 ci-early: $(FLOW_DIR)/3_3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_3_place.def --out $(SIGNOFF_RUNS)/early
 
-# the whole sign-off on the finished layout, then the project's own checks; SIGNOFF_ARGS=--record renews
-# runs/signoff.csv
+# the whole sign-off on the finished layout, then the project's own checks, timing with the metal fill among them;
+# SIGNOFF_ARGS=--record renews runs/signoff.csv
 SIGNOFF_ARGS ?=
 signoff: gds
-	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; $(MAKE) -k checks simchecks || status=1; \
-		exit $$status
+	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+		$(MAKE) -k checks simchecks fill_timing || status=1; exit $$status
 
 # timing and electrical checks alone, between layouts
 signoff-timing: eco
