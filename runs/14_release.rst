@@ -2,7 +2,7 @@ Release 1.0
 ===========
 
 The release was built twice from a clean clone of the repository, each with its build folder linked to an empty
-folder under /var/cache and the flow pinned to cores 0 to 7 at eight threads. Each ran
+folder outside the clone and the flow pinned to cores 0 to 7 at eight threads. Each ran
 ``make signoff SIGNOFF_ARGS=--release`` and then ``make handoff``.
 
 .. list-table::
@@ -17,14 +17,14 @@ folder under /var/cache and the flow pinned to cores 0 to 7 at eight threads. Ea
      - Verdict
    * - release dry run
      - 00ef033
-     - beside no ``../shared``
+     - without the locked limits, so sign-off's lock check had nothing to compare
      - 07:49 to 08:13
      - 08:13 to 09:11
      - 09:11 to 09:19
-     - SIGNOFF PASS, lock not applicable (no lock beside the clone)
+     - SIGNOFF PASS, lock not applicable (no locked limits to compare)
    * - release 1.0
      - f829f81
-     - beside the lock
+     - with the locked limits
      - 09:12 to 09:33
      - 09:33 to 10:31
      - 10:31 to 10:40
@@ -38,9 +38,9 @@ records, found none different. The commits after c15cbf3 changed no input of the
 the testbench (a BIST fault that only the final compare finds), the documents and the scripts that write reports and
 views.
 
-Excerpt of the release run's log, notes left out::
+Excerpt of the release run's log, notes left out and the log folder given by its path through the clone's build link::
 
-      signoff 1.6d: rosetown (block, ihp-sg13g2); logs in /var/cache/rosetown/release2_build/signoff/rosetown
+      signoff 1.6d: rosetown (block, ihp-sg13g2); logs in build/signoff/rosetown
       PASS  lock         2 of 2 items passed, 0 s
       N/A   rebuilt      no [[rebuilt]] view is listed
       N/A   frozen       the configuration freezes nothing
