@@ -18,7 +18,8 @@ FILL_TIMING_FILES := flow/fill_timing.tcl flow/parasitics.tcl $(SDC_FILES)
 .PHONY: fill_timing
 
 # The layout is read as it stands, through the content hash of its files, so that this target starts no flow stage.
-$(FILL_TIMING_DIR)/layout.hash: FORCE
+# Only sign-off's extraction of the last ECO stage is made where a fresh build has not made it yet.
+$(FILL_TIMING_DIR)/layout.hash: FORCE | $(FILL_BASE_SPEF)
 	@mkdir -p $(@D)
 	@for file in $(FILL_GDS) $(FILL_DEF) $(FILL_BASE_SPEF); do \
 		test -f $$file || { echo "fill_timing: no $$file"; exit 1; }; \
