@@ -176,3 +176,53 @@ One row for each run that decided something. WNS and TNS are setup at the slow c
      - 0
      - 60.2%
      - Release 1.0; SIGNOFF PASS, 30 checks passed, every own check and report passes
+   * - capture timing on release 1.0
+     - 8
+     - release 1.0 layout timed in shift with scan_en free (capture report)
+     - +0.120
+     - 0
+     - -0.860 (shift, scan enable, 2,415 pins)
+     - 5,877 tracks at global route, channels at the SRAM ends
+     - 0
+     - 60.2%
+     - Scan capture timed in mode shift
+   * - capture rebuild
+     - 8
+     - flow from global placement with scan_en timed, sign-off slack, electrical, clocks, crossings, parasitics
+     - +0.121
+     - 0
+     - +0.075
+     - 7,068 tracks at global route, channels at the SRAM ends
+     - 0
+     - 60.5%
+     - Scan capture timed in mode shift; every class of capture path meets hold
+   * - first sign-off of 1.1
+     - 8
+     - sign-off, every group, recorded
+     - +0.121
+     - 0
+     - +0.075
+     - 7,068 tracks at global route, channels at the SRAM ends
+     - 0
+     - 60.5%
+     - SIGNOFF PASS; own trunk width check failed on one narrow step (fixed in the ECO), and grounded fill took setup to -0.024 ns (Timing with the metal fill)
+   * - fill trials
+     - 8
+     - stream with 1.0/2.0 and 1.0/1.0 um fill clearance on Metal4/Metal5, fill timing and density report
+     - +0.097, +0.076 with fill
+     - 0
+     - +0.075
+     -
+     - M5Fil.h missed in 5 windows with 2.0 um; none with 1.0 um
+     - 60.5%
+     - Timing with the metal fill
+   * - final sign-off of 1.1
+     - 8
+     - sign-off, every group, recorded, with the trunk taper repair and the wider Metal4 and Metal5 fill
+     - +0.121
+     - 0
+     - +0.075
+     - 7,068 tracks at global route, channels at the SRAM ends
+     - 0
+     - 60.5%
+     - runs/signoff.csv; SIGNOFF PASS, 29 checks passed

@@ -4,19 +4,19 @@ rosetown,bench_idle_start_ns,8673
 rosetown,bench_latency_cycles,25
 rosetown,bench_passes,8
 rosetown,bench_slice_cycles,64
-rosetown,cell_area_um2,1.68762e+06
+rosetown,cell_area_um2,1.69706e+06
 rosetown,core_area_um2,3.83651e+06
 rosetown,die_area_um2,6.9696e+06
 rosetown,die_aspect_difference_um,0
 rosetown,excepted_endpoints,2025
-rosetown,exceptions,37
-rosetown,hold_slack_ns,0.075761
+rosetown,exceptions,36
+rosetown,hold_slack_ns,0.074661
 rosetown,latency_less_passes,17
 rosetown,max_delays_ns,6.451
 rosetown,multicycles,1
 rosetown,period_ns,6.451
-rosetown,power_mw,41.8828
-rosetown,setup_slack_ns,0.120356
+rosetown,power_mw,41.588
+rosetown,setup_slack_ns,0.120858
 rosetown,synth_cells,81114
-rosetown,timed_endpoints,110316
-rosetown,wire_length_um,7.76463e+06
+rosetown,timed_endpoints,123603
+rosetown,wire_length_um,7.69785e+06
