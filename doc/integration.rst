@@ -603,11 +603,11 @@ The items below are known and not mended in this release. None of them fails a c
      - an estimate from the Liberty models, which weight an access by independent enable duties. Counting every enabled cycle as an access gives at most 1.84 mW instead of 0.06 mW at the peak
      - allow 2 mW more core power at the peak
    * - Flop internal power
-     - OpenROAD and sign-off count each flop's unconditional internal power groups at full duty, the layout tool only outside the conditional ones. By the layout tool's figure the idle share is 14.60% instead of 13.35%
+     - OpenROAD and sign-off count each flop's unconditional internal power groups at full duty, the layout tool only outside the conditional ones. By the layout tool's figure the idle share is higher than the 13.77% of the signed-off layout (14.60% against 13.35% at release 1.0)
      - none; both lie within the 15% budget
    * - Metal fill and extraction
-     - the fill lies 0.42 um from signal wires and no extraction includes it
-     - the signed-off setup slack of 0.120 ns at the slow corner holds no measured allowance for it
+     - the views' parasitics and sign-off's extraction hold no fill. Extracted as grounded metal, the fill (0.42 um from drawn metal on Metal1 to Metal3, 1.0 um on Metal4 and Metal5) takes the slow-corner setup slack from +0.121 to +0.077 ns and the register clock pin slew at the typical corner from 130.7 to 135.6 ps. Floating fill and crosstalk were not analysed
+     - keep 0.05 ns of the setup slack at the slow corner for the fill
    * - DRC deck
      - the kit's extra rules were not run, as at every release of over 10,000 cells
      - none
@@ -642,5 +642,9 @@ Figures that depend on a run are not repeated here. Each is read from the report
      - ``make power_reports``, in ``build/reports/power/``
    * - timing models against flat timing at the ports
      - ``make model_check``, ``build/handoff/model_check.rpt``
+   * - shift and capture timing by class of path, slow and fast corners
+     - ``make capture_report``, in ``build/reports/capture/``
+   * - timing, clock pin slew, slew and load with the metal fill in the extraction
+     - ``make fill_timing``, ``build/reports/fill/fill_timing.rpt``
    * - stage, slack, overflow, DRC count and area of each layout run
      - the run table in ``runs/``

@@ -127,6 +127,11 @@ the chains ahead of functional data pins grew most, from 2,553 to 3,638 cells (t
 +267). These pins now have capture paths in ``shift`` as well as their functional ones; which mode's path each new cell
 serves was not traced.
 
+The signed-off layout of release 1.1 adds the last ECO round's repair of one clock trunk taper to this layout and reads
+the same figures within 1 ps (scan enable hold +0.187 ns fast, +0.764 ns slow). Its register clock pin slew at the
+typical corner is 130.7 ps against 71.6 ps at release 1.0 (150 ps allowed), worst at the spy buffer's read data
+registers; the cause of the rise in the rebuilt tree was not traced.
+
 Not checked
 -----------
 
