@@ -226,3 +226,13 @@ One row for each run that decided something. WNS and TNS are setup at the slow c
      - 0
      - 60.5%
      - runs/signoff.csv; SIGNOFF PASS, 29 checks passed
+   * - release 1.1
+     - 8
+     - clean clone of 974fcc7, sign-off with --release, own checks with fill timing, views, reports, timing simulations
+     - +0.121
+     - 0
+     - +0.075
+     - 7,068 tracks at global route, channels at the SRAM ends
+     - 0
+     - 60.5%
+     - Release 1.1; SIGNOFF PASS, 30 checks passed, every own check and report passes
