@@ -222,7 +222,7 @@ Not checked
 * The 704 SRAM read registers are not compared in the scan run. When this record was written no mode timed the
   capture cycle, so their capture paths, and every other capture path, had no static timing either, and the earlier
   wording of this item, that static timing covered them, was wrong. The ``shift`` mode has timed capture since release
-  1.1 (``runs/17_scan_capture.rst``).
+  1.1 (run record Scan capture timed in mode shift).
 * Wires from the ports to the pads have no extracted parasitics (77 nets) and are simulated at 0 ns. The pads' own
   arcs come from their Liberty.
 * On-chip variation is not in the delays. The typical corner was not simulated.

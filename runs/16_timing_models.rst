@@ -42,11 +42,10 @@ and that the model does not have. Ends with no clock are now left out, which giv
 synchronizer's recovery check there. The script of the release read the same 5.432 ns only because it took the first
 path group.
 
-The flow was rebuilt in the build folder from global placement on, from the tree of commit d582584, while this work went
-on, and ``6_eco.odb`` changed at 13:47. The comparisons made before then, and those that read the new database with the
-old extraction, were set aside. All runs below are ``make model_check`` with ``HANDOFF_DIR=build/handoff_models`` on the
-rebuilt layout (``6_eco.odb`` with SHA-256 beginning e5937d6d, ``6_eco.spef`` 42359851), with the flow's database and
-extraction held as they were (``make -o``). The last run, ``make handoff``, wrote the six models and ran the 18 timing
+All runs below are ``make model_check`` with ``HANDOFF_DIR=build/handoff_models`` on the layout rebuilt with
+``scan_en`` timed in ``shift`` (commit d582584; ``6_eco.odb`` with SHA-256 beginning e5937d6d, ``6_eco.spef`` 42359851),
+with the flow's database and extraction held as they were (``make -o``). Comparisons made on the release 1.0 layout
+served the derate probe alone. The last run, ``make handoff``, wrote the six models and ran the 18 timing
 sessions in 2 min 31 s at three threads, with the SDF files up to date from the run before. The two earlier states were
 rebuilt from the same writer output in copies of the folder: the models as the writer gives them, and the models with
 the ``tx_clk`` arc but without the derates. Slow corner, worst slack of each kind:
@@ -133,3 +132,7 @@ What stays open or unchecked:
 * Only OpenROAD's timer, inside the layout tool, read the models. The ``generated_clock`` group was not read by any
   tool that uses it.
 * The models' ``IOVDD`` voltage map still reads the core voltage.
+
+The release 1.1 build, whose last ECO round repaired one more clock trunk taper, gave the same verdict with
+``make handoff``: 1,293 figures within the bar, the output bus in ``func`` 0.145 ns pessimistic on hold at the slow
+corner (run record Release 1.1).

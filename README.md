@@ -51,7 +51,7 @@ Closed: the design is signed off and released (above). Scan capture is timed and
 
 Open (those that touch integration are also listed in the integration notes as known misses):
 
-- The timing models read the output bus up to 0.145 ns pessimistic (the clock reconvergence credit that flat timing takes and a model can't), and the reset bounds at `rst_n` and `tap_trst_n`, which ignore the clock latency, can't be carried by an arc: a user times them by the flat figures that the integration notes give. The models' late clock-to-output arcs lie up to 7 ps above flat timing for a cause not found.
+- The timing models read the output bus up to 0.145 ns pessimistic (the clock reconvergence credit that flat timing takes and a model can't), and the reset bounds at `rst_n` and `tap_trst_n`, which ignore the clock latency, can't be carried by an arc: a user times them by the flat figures that the integration notes give. The models' late clock-to-output arcs lie up to 7 ps above flat timing for a cause not found, and their `IOVDD` voltage map reads the core voltage.
 - The fill is extracted as grounded metal, the worse case the rules allow; floating fill and crosstalk are not analysed.
 - The flow's own timing reads the kit's newer cell views and sign-off the platform's, so the flow reads setup about 0.07 ns below sign-off on the same layout.
 - OpenROAD and sign-off count each flop's unconditional internal power at full duty, the layout tool does not; by the layout tool's figure the idle share would be higher. SRAM power is an estimate (at most 1.84 mW at the peak by enabled cycles, against 0.06 mW from the models).
