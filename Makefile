@@ -210,6 +210,31 @@ $(FLOW_DIR)/7_density.txt: $(FLOW_DIR)/7_final.gds
 		> $(FLOW_DIR)/7_density.log 2>&1
 	$(PIN) python3 flow/density_markers.py $(FLOW_DIR)/density > $@.new && mv $@.new $@ || { cat $@.new; exit 1; }
 
+# front-end layers of the final stream, which a change in the metal layers alone must leave as they are
+# The stream is read as it stands, so that no flow stage is started, and FRONT_END_EXPECT names the hash or the file of
+# the base layout to compare against.
+FRONT_END_GDS ?= $(FLOW_DIR)/7_final.gds
+FRONT_END_EXPECT ?=
+FRONT_END_TEST_DIR ?= $(ROOT)/build/frontend/test
+.PHONY: front_end_hash front_end_hash_test
+front_end_hash:
+	$(PIN) $(KLAYOUT_PYTHON) flow/front_end_hash.py $(FRONT_END_GDS) $(if $(FRONT_END_EXPECT),--expect $(FRONT_END_EXPECT)) \
+		> $(FLOW_DIR)/7_front_end.sha256.new || \
+		{ cat $(FLOW_DIR)/7_front_end.sha256.new; rm -f $(FLOW_DIR)/7_front_end.sha256.new; exit 1; }
+	mv $(FLOW_DIR)/7_front_end.sha256.new $(FLOW_DIR)/7_front_end.sha256
+	cat $(FLOW_DIR)/7_front_end.sha256
+
+# the hash check must fail on a copy of the stream with one front-end shape moved by one database unit
+front_end_hash_test:
+	mkdir -p $(FRONT_END_TEST_DIR)
+	$(PIN) $(KLAYOUT_PYTHON) flow/front_end_hash.py $(FRONT_END_GDS) > $(FRONT_END_TEST_DIR)/base.sha256
+	$(PIN) $(KLAYOUT_PYTHON) tests/cases/front_end_moved.py $(FRONT_END_GDS) $(FRONT_END_TEST_DIR)/moved.gds
+	$(PIN) $(KLAYOUT_PYTHON) flow/front_end_hash.py $(FRONT_END_TEST_DIR)/moved.gds \
+		--expect $(FRONT_END_TEST_DIR)/base.sha256 > $(FRONT_END_TEST_DIR)/moved.log; \
+		status=$$?; cat $(FRONT_END_TEST_DIR)/moved.log; \
+		test $$status -eq 1 && grep -q "^FAIL front-end hash" $(FRONT_END_TEST_DIR)/moved.log
+	rm -f $(FRONT_END_TEST_DIR)/moved.gds
+
 doc/layout.png: $(FLOW_DIR)/7_final.gds flow/layout_picture.py
 	$(PIN) klayout -zz -r flow/layout_picture.py -rd input=$< -rd output=$@ > $(FLOW_DIR)/layout_picture.log 2>&1
 

@@ -27,35 +27,83 @@ def shapes(layer, datatype, cell=top):
     return db.Region() if index is None else db.Region(cell.begin_shapes_rec(index))
 
 
-# inside the seal ring, 5 um clear of it as drawn Activ must be (Seal.b)
-inside = shapes(39, 0).holes().merged().sized(-um(5.0))
+# front-end outline of each cell, its box on the layers that flow/front_end_hash.py holds to be front end
+front_end_layers = {1, 3, 5, 6, 7, 13, 14, 26, 28, 31, 32, 33, 44, 46, 55, 111, 128}
+front_end = [index for index in layout.layer_indexes() if layout.get_info(index).layer in front_end_layers]
+outlines = {}
+placed = []
+for instance in top.each_inst():
+    if instance.cell_index not in outlines:
+        outline = db.Box()
+        for index in front_end:
+            outline += instance.cell.bbox(index)
+        outlines[instance.cell_index] = outline
+    outline = outlines[instance.cell_index]
+    if not outline.empty():
+        placed.extend((outline.transformed(trans), instance, trans) for trans in instance.cell_inst.each_cplx_trans())
+
+# inside the seal ring, 5 um clear of its Activ as drawn Activ must be (Seal.b)
+# The seal ring is the placement with the largest front-end outline.
+inside = db.Region()
+activ = layout.find_layer(1, 0)
+if placed and activ is not None:
+    seal = max(range(len(placed)), key=lambda number: placed[number][0].area())
+    _, instance, trans = placed.pop(seal)
+    inside = db.Region(instance.cell.begin_shapes_rec(activ)).transformed(trans).merged().holes().sized(-um(5.0))
 if inside.is_empty():
     print("no seal ring to fill inside")
     sys.exit(1)
 
-# placed cells, bond pads and macros
+# placed cells on the front-end layers
 cells = db.Region()
+for outline, *_ in placed:
+    cells.insert(outline)
+for index in front_end:
+    cells.insert(top.shapes(index))
+cells.merge()
+
+# bond pad sites
+# No Activ or GatPoly fill goes under a bond pad or within 11.2 um of one (devices under a pad are barred, and Activ
+# keeps that space to a pad). The bond pads hold no front-end layer, but each sits outboard of its I/O cell, so the
+# strip from that cell's outer edge to the seal ring stands for it
+ring = inside.bbox()
+pad_sites = db.Region()
+for outline, instance, _ in placed:
+    if not instance.cell.name.startswith("sg13g2_IOPad"):
+        continue
+    gaps = {"west": outline.left - ring.left, "east": ring.right - outline.right,
+            "south": outline.bottom - ring.bottom, "north": ring.top - outline.top}
+    side = min(gaps, key=gaps.get)
+    strip = {"west": db.Box(ring.left, outline.bottom, outline.left, outline.top),
+             "east": db.Box(outline.right, outline.bottom, ring.right, outline.top),
+             "south": db.Box(outline.left, ring.bottom, outline.right, outline.bottom),
+             "north": db.Box(outline.left, outline.top, outline.right, ring.top)}[side]
+    pad_sites.insert(strip)
+if pad_sites.is_empty():
+    print("no I/O cells to place the bond pads by")
+    sys.exit(1)
+pad_sites = pad_sites.merged().sized(um(11.2))
+
+# bond pads and macros on every layer, for the metal fill
 bond_pads = db.Region()
 macros = {}
 for instance in top.each_inst():
     name = instance.cell.name
     if name.startswith("VIA_") or inside.bbox().inside(instance.bbox()):
         continue
-    cells.insert(instance.bbox())
     if name.startswith("bondpad"):
         bond_pads.insert(instance.bbox())
     elif not name.startswith("sg13g2_"):
         macros.setdefault(instance.cell_index, db.Region()).insert(instance.bbox())
-cells.merge()
 
 # Activ and GatPoly fill
 # Each tile holds a GatPoly square over an Activ square, with 0.2 um of end cap all round (GFil.j). GatPoly lies 1.5 um
-# and Activ 1.7 um off every cell outline, which covers their space to whatever the cells hold, and no fill lies over
-# a cell. Smaller tiles take what the larger ones leave
+# and Activ 1.7 um off every front-end outline, which covers their space to whatever the cells hold. The fill reads no
+# metal, so that a change in the metal layers alone leaves it in place. Smaller tiles take what the larger ones leave
 started = time.time()
 activ_fill = layout.layer(1, 22)
 gatpoly_fill = layout.layer(5, 22)
-free = inside - cells.sized(um(1.1))
+free = inside - cells.sized(um(1.1)) - pad_sites
 scratch = layout.create_cell("fill_scratch")
 tiles = []
 for pitch, poly, activ in [(5.8, 5.0, 4.6), (2.8, 2.0, 1.6), (2.2, 1.4, 1.0)]:
