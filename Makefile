@@ -40,8 +40,8 @@ $(FLOW_DIR)/counts/synth.hash: FORCE $(RTL_FILES) constraints/func.sdc tools/syn
 $(FLOW_DIR)/counts/cells.txt: $(FLOW_DIR)/counts/synth.hash
 	$(call synthesize,$(FLOW_DIR)/counts,$(UNITS))
 
-# floorplan, scan flops and power grid
-floorplan: $(FLOW_DIR)/2_3_pdn.odb
+# floorplan, scan flops, power grid and spare cells
+floorplan: $(FLOW_DIR)/2_4_spares.odb
 
 $(FLOW_DIR)/2_1_floorplan.hash: FORCE $(FLOW_DIR)/synth.v flow/floorplan.tcl flow/libraries.tcl constraints/func.sdc
 	$(call content_hash,$(LAYOUT_VERSION))
@@ -61,13 +61,21 @@ $(FLOW_DIR)/2_3_pdn.hash: FORCE $(FLOW_DIR)/2_2_scan.odb flow/pdn.tcl flow/libra
 $(FLOW_DIR)/2_3_pdn.odb: $(FLOW_DIR)/2_3_pdn.hash
 	$(call layout,flow/pdn.tcl,$(FLOW_DIR)/2_3_pdn.log)
 
+$(FLOW_DIR)/2_4_spares.hash: FORCE $(FLOW_DIR)/2_3_pdn.odb flow/spares.tcl flow/libraries.tcl
+	$(call content_hash,$(LAYOUT_VERSION))
+
+$(FLOW_DIR)/2_4_spares.odb: $(FLOW_DIR)/2_4_spares.hash
+	$(call layout,flow/spares.tcl,$(FLOW_DIR)/2_4_spares.log)
+
+$(FLOW_DIR)/spares.csv: $(FLOW_DIR)/2_4_spares.odb
+
 # placement, scan stitching and legal rows, judged in every mode and by its picture
 MODES := func shift bist
 SDC_FILES := $(MODES:%=constraints/%.sdc)
 TIMING_FILES := flow/libraries.tcl flow/modes.tcl $(SDC_FILES) $(wildcard tools/layout_hook.tcl)
 place: $(FLOW_DIR)/3_3_place.odb $(FLOW_DIR)/3_place.rpt $(FLOW_DIR)/3_place.png
 
-$(FLOW_DIR)/3_1_global_place.hash: FORCE $(FLOW_DIR)/2_3_pdn.odb flow/global_place.tcl $(TIMING_FILES)
+$(FLOW_DIR)/3_1_global_place.hash: FORCE $(FLOW_DIR)/2_4_spares.odb flow/global_place.tcl $(TIMING_FILES)
 	$(call content_hash,$(LAYOUT_VERSION))
 
 $(FLOW_DIR)/3_1_global_place.odb: $(FLOW_DIR)/3_1_global_place.hash
@@ -245,11 +253,17 @@ MODEL_MODES := func shift
 MODEL_FILES := $(foreach corner,$(CORNERS),$(MODEL_MODES:%=$(HANDOFF_DIR)/rosetown_$(corner)_%.lib))
 .PHONY: handoff
 handoff: $(HANDOFF_DIR)/rosetown.gds $(MODEL_FILES) $(MODES:%=$(HANDOFF_DIR)/rosetown_%.sdc) \
-	$(HANDOFF_DIR)/model_check.rpt sdf
+	$(HANDOFF_DIR)/model_check.rpt sdf $(HANDOFF_DIR)/spares.rpt
 
 $(HANDOFF_DIR)/rosetown.gds: $(FLOW_DIR)/rosetown.gds
 	@mkdir -p $(@D)
 	cp $< $@
+
+# spare cells of the final layout against the plan of the spares stage
+$(HANDOFF_DIR)/spares.rpt: $(FLOW_DIR)/6_final.def $(FLOW_DIR)/spares.csv flow/spare_report.py
+	@mkdir -p $(@D)
+	$(PIN) python3 flow/spare_report.py --def $(FLOW_DIR)/6_final.def --plan $(FLOW_DIR)/spares.csv \
+		--lef $(PLATFORM_LEF)/sg13g2_stdcell.lef > $@.new && mv $@.new $@ || { rm -f $@.new; exit 1; }
 
 $(HANDOFF_DIR)/rosetown_%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)

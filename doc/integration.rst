@@ -573,6 +573,40 @@ The scan chains are loaded and unloaded as follows.
 
 Shift and capture are both timed by ``rosetown_shift.sdc`` at 25 MHz, so the capture clock must run at the shift rate. ``scan_en`` may change from 0 ns to 16 ns after the ``core_clk`` edge at the pins. Four delay cells behind its pad keep the scan enable tree behind the clock tree, so a change right at the edge still meets hold at every flop.
 
+Spare cells
+-----------
+
+The layout carries spare gates and flops for a later fix in the metal layers alone. They stand in groups on a grid over the standard-cell rows, and *Rosetown-TCAL specification*, Spare cells, gives the grid and the stock of each group. Every spare is fixed and kept out of the flow's repairs. Its inputs are tied through the tie cells of its group and its outputs are open. Instances are named ``spare_g<NNN>_<function>_<k>`` (for example ``spare_g017_nand2_1``), and tie nets ``spare_g<NNN>_tie_lo_<k>`` and ``spare_g<NNN>_tie_hi_<k>``. The spares stage writes the plan to ``build/flow/spares.csv``, one line for each spare and tie cell with its cell, placed origin, orientation, group and the tie net of each pin. The last column lists the pins as ``pin=net`` (``A1=spare_g001_tie_hi_1 A2=spare_g001_tie_hi_1 B1=spare_g001_tie_lo_4`` for an AOI spare), and a tie cell lists its output (``L_LO=spare_g001_tie_lo_4``).
+
+.. list-table:: Spare cell reports
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``make handoff``
+     - ``build/handoff/spares.rpt``: every spare with its cell, location, group, tie net of each pin and state, counts by function and by cell, and for each function the largest distance from a point of the standard-cell rows to the nearest free spare
+   * - ``flow/spare_nearest.py``
+     - the free spares of one function nearest to an instance or a point, with their distances
+   * - ``make check_spares``
+     - fails where a spare of the plan is missing, moved or resized, where one of its pins is open or on another net than its planned one (two pins swapped between the low and high tie nets among them), or where a tie net reaches any other pin
+
+A spare is free while its pins are connected exactly as the plan lists them. One whose pins are on its own tie nets alone but not as planned is reported as miswired and is not offered as free. Distances are taken in a straight line to the centre of the spare's cell. The five free NAND spares nearest to a register, for example, are listed by
+
+.. code-block:: sh
+
+   python3 flow/spare_nearest.py --def build/flow/6_final.def --plan build/flow/spares.csv \
+       --function nand2 --near 'u_core.u_sorter.input_entry[0]$_DFF_PN0_' --count 5
+
+and ``--at X Y`` takes a point in um instead of an instance.
+
+A fix that uses spares changes the metal and via layers alone, and every front-end layer of the stream must stay as released. The hash of the stream's front-end layers is recorded with the release, and the stream of the fix must give the same hash. The fix also writes the plan of its own layout without the spares that it used, since the check holds every pin of a planned spare to its tie net.
+
+No spare is on a scan chain. A spare flop (``sg13g2_sdfrbpq_2``) has its clock, reset and scan pins tied low, so it adds no clock load and no clock power and is held in reset until a fix connects it. A fix that uses one must do the following.
+
+#. Connect ``CLK`` to a leaf net of the right clock, behind the clock gate of the logic that it joins. The added pin changes the delay of that leaf, so the skew and hold at the leaf must be checked, and the leaf rebalanced where they fail.
+#. Connect ``RESET_B`` to the synchronized reset of its domain, or tie it high where the register needs no reset.
+#. Connect ``SCE`` to the scan enable and ``SCD`` into a chain, preferably one of the shorter ones so that the chains stay balanced within one flop, and update the chain list and the scan shift run. Otherwise both stay tied low, and the lost coverage is accepted and stated in the record of the fix.
+
 Known misses
 ------------
 

@@ -627,6 +627,107 @@ SRAMs are placed R0 or MX only, not rotated, with the pin edge facing its logic.
 
 Signals route on Metal1 to Metal5. TopMetal1 and TopMetal2 carry power only.
 
+Spare cells
+-----------
+
+The layout carries spare gates and flops, so that a later functional fix can be made in the metal layers alone. They are not in the RTL. The flow stage ``2_4_spares`` creates them after the power grid and before global placement, places them in groups and fixes them, so that the logic places around them. Each group is a block of three rows, 29.28 um wide and 11.34 um high.
+
+Groups are placed on a grid of rows of groups at most 200 um apart, each row shifted by half a pitch from the one below, with points at most 250 um apart along a row. The rows of groups start a quarter pitch from the south edge of the core, which puts most of them in the bands between the SRAMs. A grid point gets the legal place nearest to it, and none if that place is more than half a pitch away. Groups are then added at the row site farthest from every group until none lies more than 140 um away, or no legal place comes closer. The stage measures the largest distance from any row site clear of the hard blockages to the nearest group centre, and it stops with an error above 150 um.
+
+No group is placed under an SRAM, within its 6 um halo, in the 50 um in front of its pin edge (where the read-data registers must sit), in the routing channel between an SRAM's end and the core edge, in a placement blockage or outside the core. The floorplan blocks the end channels only where they are 40 um wide or less, and the list SRAM's is 40.48 um, so the stage keeps every end channel up to 50 um wide clear itself. In a first layout with a group in the list SRAM's channel, the global route gave up the double-width rule of two clock trunks there. The logic fills the free rows at an even density (in the placement of release 1.1, every 196 um tile clear of the SRAMs held 20,000 to 25,500 um2 of cells), so groups spread evenly over the free rows follow the logic. A grid filled in at half pitch between the lane columns was tried and not taken, because it took 120 to 128 groups, over the 2% of the standard-cell area that the spares may take.
+
+.. list-table:: Stock of a group
+   :header-rows: 1
+
+   * - Function
+     - Cell
+     - Count
+     - Reason
+   * - ``flop``
+     - ``sg13g2_sdfrbpq_2``
+     - 2
+     - a fix most often needs a state bit or one more stage, and two cover a two-bit state or a flag and its qualifier. It is the design's reset scan flop, so a spare that is taken matches the logic round it
+   * - ``nand2``
+     - ``sg13g2_nand2_2``
+     - 2
+     - with ``nor2`` the gate of most changes, and two make a gate and its inverse or a small tree
+   * - ``nor2``
+     - ``sg13g2_nor2_2``
+     - 2
+     - as ``nand2``
+   * - ``inv``
+     - ``sg13g2_inv_4``
+     - 2
+     - a wrong polarity is the most common fault, and two make a buffer. Drive 4 serves a load up to 150 um away
+   * - ``buf``
+     - ``sg13g2_buf_4``
+     - 1
+     - restores the slew of a net that a change lengthens
+   * - ``aoi21``
+     - ``sg13g2_a21oi_2``
+     - 1
+     - adds a term or an enable to an existing condition in one cell
+   * - ``oai21``
+     - ``sg13g2_o21ai_1``
+     - 1
+     - the dual of ``aoi21``
+   * - ``xor2``
+     - ``sg13g2_xor2_1``
+     - 1
+     - a compare, a parity bit or a conditional inversion
+   * - ``xnor2``
+     - ``sg13g2_xnor2_1``
+     - 1
+     - an equality compare without an inverter
+   * - ``mux2``
+     - ``sg13g2_mux2_2``
+     - 1
+     - a select between an old and a new value, the usual form of a bypass or a default
+   * - ``tielo``
+     - ``sg13g2_tielo``
+     - 4
+     - the group's 27 low inputs at 7 a net
+   * - ``tiehi``
+     - ``sg13g2_tiehi``
+     - 1
+     - the group's 7 high inputs
+
+A group takes 319 um2. On the netlist and floorplan of release 1.1 the stage places 94 groups, 1,786 cells and 30,017 um2, which is 1.8% of that release's 1.697 mm2 of standard cells and adds 1.1 points of utilization.
+
+Every input is tied through the group's own tie cells, and every output is left open. An input sits at its non-controlling value, so that a spare serves with fewer inputs once the used pins alone are moved (a ``nand2`` with one input moved is an inverter, an ``aoi21`` with ``A1`` and ``B1`` moved is a ``nor2``). No tie net drives more than 7 inputs, which leaves one load below the kit's fanout limit of 8 for the change.
+
+.. list-table:: Tied inputs
+   :header-rows: 1
+
+   * - Function
+     - High
+     - Low
+   * - ``flop``
+     -
+     - ``D``, ``SCD``, ``SCE``, ``CLK``, ``RESET_B``
+   * - ``nand2``
+     - ``A``, ``B``
+     -
+   * - ``nor2``, ``xor2``, ``xnor2``
+     -
+     - ``A``, ``B``
+   * - ``inv``, ``buf``
+     -
+     - ``A``
+   * - ``aoi21``
+     - ``A1``, ``A2``
+     - ``B1``
+   * - ``oai21``
+     - ``B1``
+     - ``A1``, ``A2``
+   * - ``mux2``
+     -
+     - ``A0``, ``A1``, ``S``
+
+The spare flops' clock is held low, so they load no clock tree, and their reset is asserted, so their state is defined. They are kept off the scan chains and out of every flop count.
+
+Instances are named ``spare_g<NNN>_<function>_<k>`` (``spare_g017_nand2_1``) and tie nets ``spare_g<NNN>_tie_lo_<k>`` and ``spare_g<NNN>_tie_hi_<k>``, with groups numbered from 001 south to north and west to east. Every spare instance is FIRM, which the detailed placer, the repair commands and filler placement leave in place, and every spare instance and tie net is set dont-touch, so that no later stage resizes, buffers or removes them. The stage writes the plan to ``spares.csv`` in the build folder, a row for each spare with its instance, function, cell, origin in um, orientation, group and the tie net of every input pin as ``pin=net`` (``B1=spare_g017_tie_lo_4``). A tie cell gives its output pin and net (``L_HI=spare_g017_tie_hi_1``).
+
 Power grid
 ----------
 

@@ -1,6 +1,6 @@
 source $::env(ROOT)/flow/libraries.tcl
 
-read_db $::env(FLOW_DIR)/2_3_pdn.odb
+read_db $::env(FLOW_DIR)/2_4_spares.odb
 source $::env(ROOT)/flow/modes.tcl
 
 global_placement -timing_driven -density 0.70 -pad_left 1 -pad_right 1

@@ -22,8 +22,11 @@ proc center {inst} {
 }
 
 # scan flops
+# spare flops stay off the chains, with their clock, reset and scan pins tied, until a change in the metal layers
+# takes one into the logic
 set flops {}
 foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} continue
     if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} { lappend flops $inst }
 }
 set flop_count [llength $flops]
@@ -127,6 +130,7 @@ puts "scan chains: $chains over $flop_count flops, [llength [lindex $chain_flops
 set scan_enable [pad_net scan_en p2c]
 set sinks {}
 foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} continue
     set master [[$inst getMaster] getName]
     if {[string match sg13g2_sdfrbp* $master] || $master eq "sg13g2_slgcp_1"} {
         lappend sinks [$inst findITerm SCE]
@@ -134,11 +138,12 @@ foreach inst [$block getInsts] {
 }
 foreach pin $sinks { $pin disconnect }
 
-# buffers that served the enable and now drive nothing
+# buffers that served the enable and now drive nothing, the spares' open outputs aside
 set removed 1
 while {$removed} {
     set removed 0
     foreach inst [$block getInsts] {
+        if {[string match spare_* [$inst getName]]} continue
         set master [[$inst getMaster] getName]
         if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} continue
         set output [[$inst findITerm [expr {[string match sg13g2_inv_* $master] ? "Y" : "X"}]] getNet]

@@ -8,6 +8,7 @@ SIGNOFF_OUT ?= $(ROOT)/build/signoff/rosetown
 SIGNOFF_DEF ?= $(ROUTED_DEF)
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 CHAIN_FILE ?= $(FLOW_DIR)/scan_chains.txt
+SPARE_PLAN ?= $(FLOW_DIR)/spares.csv
 PLATFORM_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 
 # chains are demanded once the flow has a stitching stage
@@ -22,14 +23,17 @@ define own_check
 		exit $$status
 endef
 
-.PHONY: checks check_floorplan check_current_density check_tm2_spacing check_trunk_width
-checks: check_floorplan check_current_density check_tm2_spacing check_trunk_width
+.PHONY: checks check_floorplan check_current_density check_tm2_spacing check_trunk_width check_spares
+checks: check_floorplan check_current_density check_tm2_spacing check_trunk_width check_spares
 
 check_floorplan:
 	$(call own_check,ROOT=$(ROOT) PLACED_DEF=$(PLACED_DEF) SCAN_CHAINS=$(SCAN_CHAINS) CHAIN_FILE=$(CHAIN_FILE),signoff/checks/floorplan.tcl,floorplan)
 
 check_trunk_width:
 	$(call own_check,ROOT=$(ROOT) ROUTED_DEF=$(ROUTED_DEF) TAPER_LIMIT_UM=$(TAPER_LIMIT_UM),signoff/checks/trunk_width.tcl,trunk_width)
+
+check_spares:
+	$(call own_check,ROOT=$(ROOT) ROUTED_DEF=$(ROUTED_DEF) SPARE_PLAN=$(SPARE_PLAN),signoff/checks/spares.tcl,spares)
 
 check_current_density:
 	@$(PIN) python3 signoff/checks/current_density.py --def $(SIGNOFF_DEF) \

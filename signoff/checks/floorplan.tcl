@@ -370,9 +370,10 @@ item scan_flops {
     if {[llength $clocks] != 2} { error "func.sdc defines [llength $clocks] of core_clk and rx_clk" }
     set plain {}
     set unenabled {}
+    # spare flops are no design logic and stay off the chains until a change takes one in
     foreach cell [all_registers -edge_triggered -cells -clock $clocks] {
         set inst [sta::sta_to_db_inst $cell]
-        if {[[$inst getMaster] isBlock]} continue
+        if {[[$inst getMaster] isBlock] || [string match spare_* [$inst getName]]} continue
         if {[$inst findITerm SCD] eq "NULL" || [$inst findITerm SCE] eq "NULL"} {
             lappend plain [$inst getName]
             continue
