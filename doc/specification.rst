@@ -768,7 +768,7 @@ At 1.25 times the peak power every strap and via carries less than half the tech
 Clock structure
 ---------------
 
-``core_clk`` runs from its south pad up the strips' central gap into the spine, and from there to the clock gates. Every ungated clock net from a pad to a gate's clock pin is routed at twice the minimum width and twice the minimum spacing. This includes ``rx_clk`` through the test clock mux and ``tap_tck``. ``rx_clk`` has a short tree at the FIFO's write side. The SRAM clock pins hang on their lane's gated tree, not on a separate macro tree. ``tx_clk`` leaves the divider register through ``u_tx_clock_buffer`` straight to its east pad.
+``core_clk`` runs from its south pad up the strips' central gap into the spine, and from there to the clock gates. Every ungated clock net from a pad to a gate's clock pin is routed at twice the minimum width and twice the minimum spacing. This includes ``rx_clk`` through the test clock mux and ``tap_tck``. ``rx_clk`` has a short tree at the FIFO's write side. The SRAM clock pins hang on their lane's gated tree, not on a separate macro tree. ``tx_clk`` leaves the divider register through ``u_tx_clock_buffer`` and a chain of repeaters, at most 200 um apart, to its east pad.
 
 .. list-table:: Clock trunk rule
    :header-rows: 1
@@ -790,6 +790,8 @@ Clock structure
      - 0.42 um
 
 A project script measures these nets on the routed design.
+
+Every pin of the clock networks is held to 150 ps of slew at the slow corner in every mode, with the metal fill in the extraction. The tree is built to a 100 ps aim on placement estimates, and the trunks to half of it, since they read up to three times their estimated slew once routed at double width and filled. The SRAM read registers that take a delayed clock are grouped by place, at most 150 um across, each group behind its own buffer. The clock pads' own outputs are the exception: the kit's input pad drives no faster than 186 ps at the slow corner at any load.
 
 Sizing
 ------

@@ -123,3 +123,48 @@ proc clock_gate_branches {} {
     }
     list [dict values $nets] [dict values $cells]
 }
+
+# worst slew on the clock networks in each scene, every pin of their nets counted
+proc report_clock_pin_slew {bar scenes {listed 0}} {
+    lassign [clock_network] nets
+    set pins {}
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            set pin [get_pins -quiet [string map {\\ {}} [$iterm getName]]]
+            if {$pin ne ""} { lappend pins $pin }
+        }
+    }
+    foreach scene $scenes {
+        set scene_list [list [sta::find_scene $scene]]
+        set worst 0
+        set worst_pin none
+        set over 0
+        set above {}
+        foreach pin $pins {
+            set slew 0
+            foreach vertex [$pin vertices] {
+                foreach edge {rise fall} {
+                    set value [$vertex slew_scenes_string $edge $scene_list max 0 4]
+                    if {[string is double -strict $value] && $value > $slew} { set slew $value }
+                }
+            }
+            if {$slew > $bar} {
+                incr over
+                lappend above [list $slew $pin]
+            }
+            if {$slew > $worst} {
+                set worst $slew
+                set worst_pin [get_full_name $pin]
+            }
+        }
+        puts "clock pin slew $scene: [llength $pins] pins, worst $worst ns at $worst_pin, $over over $bar ns"
+        foreach entry [lrange [lsort -real -decreasing -index 0 $above] 0 [expr {$listed - 1}]] {
+            lassign $entry slew pin
+            set net [get_nets -of_objects $pin]
+            set driver [get_pins -of_objects $net -filter "direction == output"]
+            puts [format "  %.4f %s (%s) driven by %s (%s), %d pins" $slew [get_full_name $pin] \
+                [get_property [get_cells -of_objects $pin] ref_name] [get_full_name $driver] \
+                [get_property [get_cells -of_objects $driver] ref_name] [llength [get_pins -of_objects $net]]]
+        }
+    }
+}

@@ -4,6 +4,17 @@ read_db $::env(FLOW_DIR)/3_3_place.odb
 source $::env(ROOT)/flow/modes.tcl
 estimate_parasitics -placement
 
+# clock slew aim
+# every pin of the clock networks is held to 150 ps at the slow corner, and the tree aims at 100 ps on placement
+# estimates to leave room for the routes and the metal fill. The libraries' own limit is far looser, so the aim is a
+# clock path transition limit of this stage alone
+set clock_slew_aim 0.10
+foreach mode {func shift bist} {
+    set_mode $mode
+    set_max_transition -clock_path $clock_slew_aim [all_clocks]
+}
+set_mode func
+
 # clock trees
 # the kit's fanout limit of 8 binds the clock cells too, so clusters hold eight sinks at most. The trees get no rule
 # of their own here, because the double-width rule goes on the ungated nets alone below
@@ -36,6 +47,91 @@ foreach pin [get_pins -hierarchical */CLK] {
         -buffer_name clock_gate_feed -net_name clock_gate_feed]
 }
 puts "clock gate feeds: [llength $gate_feeds] buffers"
+
+# clock nets over the aim
+# the tree builder holds its leaves to the aim, but not every inner net, the outputs of the clock gates, which have one
+# small size alone, nor the pads, whose tree cell stood 173 um from the tap_tck pad at 508 ps. A tree cell whose loads
+# are over the aim is sized up, and a gate or pad gets a buffer beside its output. The pads' own output slew follows
+# the driving cell that the constraints put on their inputs and is not counted. A pad's buffer keeps its size, since
+# a larger one loads the pad more (the tap_tck pad's nearest row lies 170 um away, past an SRAM)
+source $::env(ROOT)/flow/clock_trunks.tcl
+set sizes {1 2 4 8 16}
+set gate_drains {}
+set pad_feeds {}
+for {set round 0} {$round < 4} {incr round} {
+    estimate_parasitics -placement
+    set sized 0
+    set drained 0
+    lassign [clock_network] clock_nets
+    set trunk_names [lmap net [clock_trunk_nets] { $net getName }]
+    foreach net $clock_nets {
+        # the trunks route at double width on Metal4 and Metal5, and read up to three times their estimated slew
+        # once routed and filled, so they are held to half the aim
+        set aim [expr {[$net getName] in $trunk_names ? $clock_slew_aim / 2 : $clock_slew_aim}]
+        set driver ""
+        set worst 0
+        foreach iterm [$net getITerms] {
+            set pin [get_pins -quiet [string map {\\ {}} [$iterm getName]]]
+            if {$pin eq ""} continue
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+                if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} continue
+            }
+            set slew [get_property $pin slew_max]
+            if {[string is double -strict $slew] && $slew > $worst} { set worst $slew }
+        }
+        if {$driver eq "" || $worst <= $aim} continue
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        set pad [string match sg13g2_IOPad* $master]
+        if {[regexp {^sg13g2_s?lgcp_} $master] || ($pad && ![dict exists $pad_feeds [$inst getName]])} {
+            lassign [$driver getAvgXY] found x y
+            set name [expr {$pad ? "clock_pad_feed" : "clock_gate_drain"}]
+            set buffer [insert_buffer -buffer_cell [expr {$pad ? "sg13g2_buf_8" : "sg13g2_buf_4"}] -net [$net getName] \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name $name]
+            if {$pad} { dict set pad_feeds [$inst getName] $buffer } else { lappend gate_drains $buffer }
+            incr drained
+        } elseif {[regexp {^sg13g2_(buf|inv)_(\d+)$} $master -> kind size] && $size < 16
+            && ![string match clock_pad_feed* [$inst getName]]} {
+            set larger sg13g2_${kind}_[lindex $sizes [expr {[lsearch $sizes $size] + 1}]]
+            replace_cell [get_cells [string map {\\ {}} [$inst getName]]] $larger
+            incr sized
+        }
+    }
+    puts "clock slew round $round: $sized cells sized up, $drained gate or pad outputs buffered"
+    if {!$sized && !$drained} break
+}
+puts "clock gate drains: [llength $gate_drains] buffers, clock pad feeds: [dict size $pad_feeds] buffers"
+
+# forwarded clock
+# the tx_clk divider's buffer drives the output pad across the core, and the wire's own resistance held the pad input
+# at 254 ps even behind a buf_16, so repeaters split the wire into lengths of 200 um at most
+set pad_input ""
+foreach iterm [[[[ord::get_db_block] findBTerm tx_clk] getNet] getITerms] {
+    set pad [$iterm getInst]
+    if {[string match sg13g2_IOPad* [[$pad getMaster] getName]]} { set pad_input [$pad findITerm c2p] }
+}
+if {$pad_input eq ""} { error "tx_clk reaches no output pad" }
+lassign [[[$pad_input getNet] getFirstOutput] getAvgXY] found x0 y0
+lassign [$pad_input getAvgXY] found x1 y1
+set length [ord::dbu_to_microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
+set count [expr {int(ceil($length / 200.0)) - 1}]
+set load [get_pins [string map {\\ {}} [$pad_input getName]]]
+set repeaters {}
+for {set index 1} {$index <= $count} {incr index} {
+    set fraction [expr {double($index) / ($count + 1)}]
+    set x [ord::dbu_to_microns [expr {round($x1 + ($x0 - $x1) * $fraction)}]]
+    set y [ord::dbu_to_microns [expr {round($y1 + ($y0 - $y1) * $fraction)}]]
+    set repeater [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $load -location [list $x $y] \
+        -buffer_name forward_repeater -net_name forward_repeater]
+    lappend repeaters $repeater
+    set load [get_pins -of_objects $repeater -filter "direction == input"]
+}
+if {[llength $repeaters]} { set_dont_touch $repeaters }
+estimate_parasitics -placement
+puts "forwarded clock: [format %.0f $length] um to the tx_clk pad, [llength $repeaters] repeaters,\
+    [format %.0f [expr {[get_property [get_pins [string map {\\ {}} [$pad_input getName]]] slew_max] * 1000}]] ps at the pad"
+
 
 # clock trunks at twice the minimum width and spacing
 # every ungated net on a path from a clock pad through buffers, inverters and the test clock mux to the clock pin of
@@ -88,7 +184,7 @@ puts "input hold: [llength $delay_cells] delay cells"
 
 # sram read capture
 source $::env(ROOT)/flow/useful_skew.tcl
-delay_sram_captures 0.2 0.3 6
+delay_sram_captures 0.2 0.3 6 $clock_slew_aim
 
 # the tree is held as built
 # timing repair would otherwise resize and buffer clock nets for skew, which doubled the cells ahead of the gates

@@ -103,18 +103,20 @@ def worst_limit(lines, kind, where):
 
 # A port's net joins its pin shape to the bond pad and the pad cell with no routed wire, so input ports and the pad
 # pins of the outputs stay unannotated; any other driver without parasitics fails
-def annotation(lines, where):
+def annotation(lines, where, open_outputs=()):
     text = "\n".join(lines)
     counts = re.findall(r"Found (\d+) (?:partially )?unannotated drivers", text)
     if len(counts) != 2:
         problems.append(f"{where}: parasitic annotation not read")
         return None
-    drivers = [line.strip() for line in lines if line.startswith(" ") and line.strip()]
+    listed = [line.strip() for line in lines if line.startswith(" ") and line.strip()]
+    drivers = [driver for driver in listed if driver not in open_outputs]
+    unannotated = int(counts[0]) - (len(listed) - len(drivers))
     inside = [driver for driver in drivers if "/" in driver and not driver.endswith("/pad")]
-    if inside or int(counts[1]) or len(drivers) != int(counts[0]):
-        problems.append(f"{where}: {counts[0]} unannotated and {counts[1]} partially annotated drivers, "
+    if inside or int(counts[1]) or len(drivers) != unannotated:
+        problems.append(f"{where}: {unannotated} unannotated and {counts[1]} partially annotated drivers, "
                         f"{len(inside)} of them not ports")
-    return int(counts[0])
+    return unannotated
 
 
 def figures(folder, state):
@@ -124,7 +126,8 @@ def figures(folder, state):
         parts = sections(path)
         for mode in modes:
             where = f"{state} {corner} {mode}"
-            found[("ports", mode, corner)] = annotation(parts.get(("annotation", mode), []), where)
+            open_outputs = {line.strip() for line in parts.get(("open", mode), []) if line.strip()}
+            found[("ports", mode, corner)] = annotation(parts.get(("annotation", mode), []), where, open_outputs)
             if corner != "typical":
                 for check in ("setup", "hold"):
                     found[(check, mode, corner)] = worst_slack(parts.get((check, mode), []), f"{where} {check}")

@@ -64,3 +64,21 @@ fill_timing: $(FILL_CORNERS:%=$(FILL_TIMING_DIR)/without/%.txt) $(FILL_CORNERS:%
 		$(if $(CLOCK_SLEW_PS),--clock-slew-ps $(CLOCK_SLEW_PS)) \
 		--inputs $(FILL_GDS) $(FILL_DEF) $(FILL_BASE_SPEF) $(FILL_TIMING_DIR)/fill.spef $(SDC_FILES) \
 		--recorded $(FILL_TIMING_DIR)/layout.hash --output $(FILL_REPORTS_DIR)/fill_timing.rpt
+
+# slew at every pin of the clock networks, at each corner and in each mode, with the fill in the extraction
+CLOCK_SLEW_BAR_PS ?= 150
+CLOCK_SLEW_FILES := flow/clock_slew.tcl flow/clock_trunks.tcl flow/parasitics.tcl $(SDC_FILES)
+
+.PHONY: clock_slew
+
+$(FILL_TIMING_DIR)/clock_slew/%.txt: $(FILL_TIMING_DIR)/layout.hash $(FILL_TIMING_DIR)/fill.spef $(CLOCK_SLEW_FILES)
+	@mkdir -p $(@D)
+	ROOT=$(ROOT) CORNER=$* DEF=$(FILL_DEF) SPEF=$(FILL_TIMING_DIR)/fill.spef FIGURES=$@ $(FILL_PIN) openroad -no_init \
+		-threads $(FILL_THREADS) -exit flow/clock_slew.tcl > $(FILL_TIMING_DIR)/clock_slew/$*.log 2>&1 || \
+		{ tail -n 5 $(FILL_TIMING_DIR)/clock_slew/$*.log; exit 1; }
+
+clock_slew: $(FILL_CORNERS:%=$(FILL_TIMING_DIR)/clock_slew/%.txt) flow/clock_slew_report.py
+	$(FILL_PIN) python3 flow/clock_slew_report.py --figures $(FILL_TIMING_DIR)/clock_slew \
+		--spef $(FILL_TIMING_DIR)/fill.spef --bar-ps $(CLOCK_SLEW_BAR_PS) \
+		--inputs $(FILL_GDS) $(FILL_DEF) $(FILL_BASE_SPEF) $(FILL_TIMING_DIR)/fill.spef $(SDC_FILES) \
+		--recorded $(FILL_TIMING_DIR)/layout.hash --output $(FILL_REPORTS_DIR)/clock_slew.rpt

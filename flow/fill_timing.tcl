@@ -65,6 +65,16 @@ foreach mode $modes {
     sta::with_output_to_variable text { report_parasitic_annotation -report_unannotated }
     puts $output "section annotation $mode\n$text"
 
+    # outputs on no net, such as the spare cells' open outputs, drive nothing to annotate
+    set open {}
+    foreach line [split $text "\n"] {
+        set name [string trim $line]
+        if {![string match " *" $line] || [string first / $name] < 0} continue
+        set iterm [[ord::get_db_block] findITerm $name]
+        if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} { lappend open $name }
+    }
+    puts $output "section open $mode\n[join $open \n]"
+
     # worst setup and hold path, and their full paths in the log
     if {$corner ne "typical"} {
         foreach {check delay} {setup max hold min} {

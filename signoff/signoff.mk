@@ -18,7 +18,7 @@ ci-early: $(FLOW_DIR)/3_3_place.odb
 SIGNOFF_ARGS ?=
 signoff: gds
 	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
-		$(MAKE) -k checks simchecks fill_timing || status=1; exit $$status
+		$(MAKE) -k checks simchecks fill_timing clock_slew || status=1; exit $$status
 
 # timing and electrical checks alone, between layouts
 signoff-timing: eco
