@@ -47,7 +47,34 @@ set flops [lmap inst $flops {
     set inst
 }]
 
-# order by location
+# receive domain
+# the registers that rx_clk reaches through buffers, inverters, clock gates and the test clock mux. In mode shift
+# they take core_clk through the mux, and a chain link between the two trees needed hold cells for their local skew
+# at 46 of 267 such links, so the receive registers come first in the order and a chain crosses at most once more
+set receive {}
+set queue [list [pad_net rx_clk p2c]]
+set seen {}
+while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {[string match sg13g2_*dfrbp* $master] && $pin eq "CLK"} { dict set receive [$inst getName] 1 }
+        if {[regexp {^sg13g2_(buf|inv)_} $master] || ([regexp {^sg13g2_s?lgcp_} $master] && $pin eq "CLK")
+            || ([regexp {^sg13g2_mux2_} $master] && $pin in {A0 A1})} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal]} { lappend queue [$output getNet] }
+            }
+        }
+    }
+}
+if {![dict size $receive]} { error "rx_clk reaches no register" }
+
+# order by domain, then by location
 # rows are taken in bands 40 um high, south to north, and each band alternates its direction, so that a chain
 # links neighbours
 set band_height [ord::microns_to_dbu 40.0]
@@ -57,11 +84,13 @@ foreach inst $flops {
     lassign [center $inst] x y
     set band [expr {($y - $core_bottom) / $band_height}]
     set along [expr {$band % 2 ? -$x : $x}]
-    lappend keyed [list $band $along [$inst getName] $inst]
+    set domain [expr {[dict exists $receive [$inst getName]] ? 0 : 1}]
+    lappend keyed [list $domain $band $along [$inst getName] $inst]
 }
-set ordered [lmap item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] {
-    lindex $item 3
-}]
+set ordered [lmap item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 \
+    [lsort -index 3 $keyed]]]] { lindex $item 4 }]
+puts "scan order: [llength [lsearch -all -index 0 $keyed 0]] receive registers first"
+
 
 # eight chains balanced within one flop
 set base [expr {$flop_count / $chains}]
