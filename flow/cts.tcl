@@ -127,9 +127,37 @@ for {set index 1} {$index <= $count} {incr index} {
     lappend repeaters $repeater
     set load [get_pins -of_objects $repeater -filter "direction == input"]
 }
+
+# each stage sized to a trunk's aim, since a route round an SRAM took one 266 um stage to 165 fF and 181 ps
+set chain {}
+set inst [[[$pad_input getNet] getFirstOutput] getInst]
+while 1 {
+    lappend chain $inst
+    if {![string match forward_repeater* [$inst getName]]} break
+    set inst [[[[$inst findITerm A] getNet] getFirstOutput] getInst]
+}
+for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    set sized 0
+    foreach inst $chain {
+        set worst 0
+        foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set slew [get_property [get_pins [string map {\\ {}} [$iterm getName]]] slew_max]
+            if {$slew > $worst} { set worst $slew }
+        }
+        set master [[$inst getMaster] getName]
+        if {$worst <= $clock_slew_aim / 2 || ![regexp {^sg13g2_buf_(\d+)$} $master -> size] || $size >= 16} continue
+        replace_cell [get_cells [string map {\\ {}} [$inst getName]]] \
+            sg13g2_buf_[lindex $sizes [expr {[lsearch $sizes $size] + 1}]]
+        incr sized
+    }
+    if {!$sized} break
+}
 if {[llength $repeaters]} { set_dont_touch $repeaters }
 estimate_parasitics -placement
-puts "forwarded clock: [format %.0f $length] um to the tx_clk pad, [llength $repeaters] repeaters,\
+puts "forwarded clock: [format %.0f $length] um to the tx_clk pad, [llength $repeaters] repeaters\
+    ([join [lmap inst $chain { [$inst getMaster] getName }] {, }]),\
     [format %.0f [expr {[get_property [get_pins [string map {\\ {}} [$pad_input getName]]] slew_max] * 1000}]] ps at the pad"
 
 
