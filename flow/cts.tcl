@@ -6,14 +6,10 @@ estimate_parasitics -placement
 
 # clock slew aim
 # every pin of the clock networks is held to 150 ps at the slow corner, and the tree aims at 100 ps on placement
-# estimates to leave room for the routes and the metal fill. The libraries' own limit is far looser, so the aim is a
-# clock path transition limit of this stage alone
+# estimates to leave room for the routes and the metal fill. The aim is held by sizing after the tree, not by a clock
+# path limit on the tree builder: with that limit the receive tree's leaf buffers rose from 21 to 62 and the idle
+# share of the standard-cell power from 13.77% to 15.77%
 set clock_slew_aim 0.10
-foreach mode {func shift bist} {
-    set_mode $mode
-    set_max_transition -clock_path $clock_slew_aim [all_clocks]
-}
-set_mode func
 
 # clock trees
 # the kit's fanout limit of 8 binds the clock cells too, so clusters hold eight sinks at most. The trees get no rule
