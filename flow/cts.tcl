@@ -5,10 +5,10 @@ source $::env(ROOT)/flow/modes.tcl
 estimate_parasitics -placement
 
 # clock slew aim
-# every pin of the clock networks is held to 150 ps at the slow corner, and the tree aims at 100 ps on placement
-# estimates to leave room for the routes and the metal fill. The aim is held by sizing after the tree, not by a clock
-# path limit on the tree builder: with that limit the receive tree's leaf buffers rose from 21 to 62 and the idle
-# share of the standard-cell power from 13.77% to 15.77%
+# the tree builder keeps its own leaf slew, and tree cells, gate outputs and pads over 100 ps on placement estimates
+# are sized or buffered after it. Holding every pin to 150 ps at the slow corner needed a clock path limit of 100 ps
+# on the tree builder and half the aim on the trunks, which took the idle share of the standard-cell power to 15.77%
+# (15% allowed), so the routed trunks stay over it
 set clock_slew_aim 0.10
 
 # clock trees
@@ -59,11 +59,8 @@ for {set round 0} {$round < 4} {incr round} {
     set sized 0
     set drained 0
     lassign [clock_network] clock_nets
-    set trunk_names [lmap net [clock_trunk_nets] { $net getName }]
     foreach net $clock_nets {
-        # the trunks route at double width on Metal4 and Metal5, and read up to three times their estimated slew
-        # once routed and filled, so they are held to half the aim
-        set aim [expr {[$net getName] in $trunk_names ? $clock_slew_aim / 2 : $clock_slew_aim}]
+        set aim $clock_slew_aim
         set driver ""
         set worst 0
         foreach iterm [$net getITerms] {
@@ -124,7 +121,7 @@ for {set index 1} {$index <= $count} {incr index} {
     set load [get_pins -of_objects $repeater -filter "direction == input"]
 }
 
-# each stage sized to a trunk's aim, since a route round an SRAM took one 266 um stage to 165 fF and 181 ps
+# each stage sized to the aim
 set chain {}
 set inst [[[$pad_input getNet] getFirstOutput] getInst]
 while 1 {
@@ -143,7 +140,7 @@ for {set round 0} {$round < 3} {incr round} {
             if {$slew > $worst} { set worst $slew }
         }
         set master [[$inst getMaster] getName]
-        if {$worst <= $clock_slew_aim / 2 || ![regexp {^sg13g2_buf_(\d+)$} $master -> size] || $size >= 16} continue
+        if {$worst <= $clock_slew_aim || ![regexp {^sg13g2_buf_(\d+)$} $master -> size] || $size >= 16} continue
         replace_cell [get_cells [string map {\\ {}} [$inst getName]]] \
             sg13g2_buf_[lindex $sizes [expr {[lsearch $sizes $size] + 1}]]
         incr sized
