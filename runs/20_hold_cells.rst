@@ -216,10 +216,10 @@ buffers, because hold repair works to the margin on every round and on that roun
 Fixes
 -----
 
-Two causes could be fixed more cheaply than with delay cells, and both fixes are in the release 1.2 layout.
+One cause could be fixed more cheaply than with delay cells, and the fix is in the release 1.2 layout. A second fell away with a tree that was later relaxed.
 
 * The scan order now puts the receive registers first (``flow/scan_stitch.tcl``). The registers that ``rx_clk`` reaches through buffers, clock gates and the test clock mux (882 of 13,192) are stitched ahead of the ``core_clk`` ones, each group in the same banded order by location as before, so that each chain crosses between the two trees once, after its head. The links between the domains fell from 267 to 8, none below the margin without cells (worst +0.193 ns), and the hold cells on their scan data paths from 308 to 0.
-* The clock tree of release 1.2 is built to a 100 ps slew aim with its capture buffers split by place (run record Clock tree slew at the slow corner). Its compute bank no longer lags the fill registers as before: without hold cells 96 of the 1,536 compute word D pins fall below the margin, against 787 at release 1.1, and the functional capture cells fell from 2,417 to 1,596.
+* In the first complete build of release 1.2, whose tree held every clock pin to 150 ps at the slow corner, the compute bank no longer lagged the fill registers: without hold cells 96 of the 1,536 compute word D pins fell below the margin, against 787 at release 1.1, and the functional capture cells fell from 2,417 to 1,596. That tree cost too much idle power, and the release tree was not traced by class.
 
 The other classes could not be made cheaper. The input delay cells serve the input bus, whose registers take ``core_clk`` through the test clock mux in ``shift`` and ``rx_clk`` in ``func``. A minimum input delay for the bus in ``shift`` would remove about 176 of them (tree-stage trial), but the specification's budget for every pin in ``shift`` is 0 ns to 16 ns after the ``core_clk`` edge at the pins, so a 0 ns minimum stands and so do the cells. A buffer ahead of the test clock mux can't replace them, because the same registers then lag in ``func``. The scan enable cells are inherent to a free ``scan_en``, and four delay cells behind its pad already serve 13,287 pins. Moving the compute gate one tree level nearer the root saved 39 cells at the tree stage of release 1.1 but moved the miss onto the scan paths that the compute registers launch, and was not taken.
 
@@ -228,7 +228,7 @@ The repair margin stays at 0.05 ns in every round. Most cells added by the route
 Results
 -------
 
-Release 1.2 was traced the same way, from its last ECO database and its extraction, with the spare cells left out (no spare lies in any cone).
+The first complete build of release 1.2 (spare cells, the new tree and the new scan order) was traced the same way, from its last ECO database and its extraction, with the spare cells left out (no spare lies in any cone). The release layout was rebuilt from the tree stage on with a tree held within the idle budget (run record Clock tree slew at the slow corner) and was not traced by class. It holds 5,319 hold buffers and 192 input delay cells, 5,511 in all.
 
 .. list-table:: Hold and input delay cells, margin 0.05 ns
    :header-rows: 1
@@ -290,7 +290,7 @@ Release 1.2 was traced the same way, from its last ECO database and its extracti
      - 1,538
      - 4,196
 
-Release 1.2 holds 5,616 hold buffers and 208 input delay cells, 5,824 in all against 8,063 at release 1.1. The second ECO round started at +0.097 ns of setup and +0.066 ns of hold and added no cell (2,183 at release 1.1). The saving comes from the scan order and the tree together, and the two were not built apart.
+That build holds 5,616 hold buffers and 208 input delay cells, 5,824 in all against 8,063 at release 1.1. The second ECO round started at +0.097 ns of setup and +0.066 ns of hold and added no cell (2,183 at release 1.1). The saving comes from the scan order and the tree together, and the two were not built apart.
 
 .. list-table:: Cells by the round that added them, release 1.2
    :header-rows: 1
