@@ -236,3 +236,33 @@ One row for each run that decided something. WNS and TNS are setup at the slow c
      - 0
      - 60.5%
      - Release 1.1; SIGNOFF PASS, 30 checks passed, every own check and report passes
+   * - first build of 1.2
+     - 8
+     - spare cells, scan order by domain, tree with a 100 ps limit and trunks at half of it; flow to stream, fill timing, clock slew, idle power
+     - +0.178
+     - 0
+     - +0.068
+     - 3,370 tracks at global route, channels at the SRAM ends
+     - not run
+     - not measured
+     - Clock tree slew at the slow corner; every clock pin within 150 ps, idle share 15.77% (fails); Hold cells by mode and class of path
+   * - second build of 1.2
+     - 8
+     - tree without the limit, trunks at half the aim; clock slew, idle power
+     - not measured
+     - not measured
+     - +0.067 (flow)
+     - not measured
+     - not run
+     - not measured
+     - Clock tree slew at the slow corner; idle share 15.06% (fails), trunk pins to 324 ps
+   * - recorded sign-off of 1.2
+     - 8
+     - tree sized to the 100 ps aim alone; sign-off, every group, recorded; own checks with fill timing and clock slew
+     - +0.250
+     - 0
+     - +0.069
+     - not read
+     - 0
+     - 61.3%
+     - runs/signoff.csv; SIGNOFF PASS, 29 checks passed; every own check passes but the clock slew report (116 trunk and branch pins over 150 ps at the slow corner); idle share 14.45%
