@@ -266,3 +266,13 @@ One row for each run that decided something. WNS and TNS are setup at the slow c
      - 0
      - 61.3%
      - runs/signoff.csv; SIGNOFF PASS, 29 checks passed; every own check passes but the clock slew report (116 trunk and branch pins over 150 ps at the slow corner); idle share 14.45%
+   * - release 1.2
+     - 8
+     - clean clone of 6845561, sign-off with --release, own checks with fill timing and clock slew, views with the spare report, reports, timing simulations, front-end hash
+     - +0.250
+     - 0
+     - +0.069
+     - not read
+     - 0
+     - 61.3%
+     - Release 1.2; SIGNOFF PASS, 30 checks passed; every own check passes but the clock slew report

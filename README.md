@@ -6,7 +6,7 @@ Rosetown-TCAL is the tau energy calibrator and sorter chip of a Level-1 calorime
 
 ## Release 1.2
 
-Release 1.2 is the layout of commit `6845561`. It is the base on which the next functional fix will be made in the metal layers alone. The recorded sign-off of its layout (`make signoff SIGNOFF_ARGS=--record`, which wrote `runs/signoff.csv`) ended in **SIGNOFF PASS** (29 checks passed; frozen, rebuilt, levels, faults and record do not apply), and every own check of the same `make signoff` passed but the new slow-corner clock slew report, which fails at 116 inner pins of the clock trunks and gated branches (see Status). `signoff/pending` is empty. The release run from a clean clone of that commit, `make signoff SIGNOFF_ARGS=--release` with `make handoff`, was started after it; until the run record Release 1.2 gives its verdict, the release rests on the recorded sign-off.
+Release 1.2 is the layout of commit `6845561`. It is the base on which the next functional fix will be made in the metal layers alone. A clean clone of that commit, with the locked limits beside it, rebuilt the recorded layout bit for bit (every database and the final DEF; the stream differs only in header dates) and `make signoff SIGNOFF_ARGS=--release` ended in **SIGNOFF PASS** (30 checks passed, lock and record included; frozen, rebuilt, levels and faults do not apply), with every figure equal to the recorded sign-off's (`runs/signoff.csv`). Every own check of the same `make signoff` passed but the new slow-corner clock slew report, which fails at 116 inner pins of the clock trunks and gated branches (see Status), so `make signoff` ends with a failure status. `make handoff` (with the spare report and the model comparison), `make capture_report`, `make timing_sims` and `make power_reports` passed on the same build. `signoff/pending` is empty. The SHA-256 of the stream's front-end layers, which a fix in metal must reproduce, is 674ab9c3dbfe706aa8e074df5a3abef5a18ff256706704b418c954680dba9824 (`make front_end_hash`). The run is recorded in the run record Release 1.2.
 
 Release 1.2 differs from release 1.1 in four ways. The flow places 94 groups of spare gates and flops (1,786 cells, 30,017 um2) on a grid over the rows before global placement, tied off and fixed, checked against their plan by the own check `spares` and reported by `make handoff` (run record Spare cells and the base for a fix in metal). The Activ and GatPoly fill now reads the front-end layers alone, so that a change in the metal can't move it, and `make front_end_hash` gives the SHA-256 of the stream's front-end layers, which such a fix must reproduce. The clock tree was rebuilt at its cause: the SRAM capture step had put four read registers of a spy SRAM behind one small buffer spread over 608 um (register clock pin slew 130.7 ps at release 1.1, 65.0 ps now), and every clock pin of a register, SRAM or clock gate is now within 150 ps at the slow corner with the fill (run record Clock tree slew at the slow corner). The scan chains take the receive registers first, so they cross between the clock domains 8 times instead of 267 (run record Hold cells by mode and class of path).
 
@@ -16,11 +16,11 @@ Release 1.2 differs from release 1.1 in four ways. The flow places 94 groups of 
 |---|---|---|---|---|
 | 1.0 | `f829f81` | 2026-12-26 | SIGNOFF PASS, 30 checks, release run from a clean clone | Release 1.0 |
 | 1.1 | `974fcc7` | 2026-12-26 | SIGNOFF PASS, 30 checks, release run from a clean clone | Release 1.1 |
-| 1.2 | `6845561` | 2026-12-27 | recorded sign-off SIGNOFF PASS, 29 checks; release run in the run record | Release 1.2 |
+| 1.2 | `6845561` | 2026-12-27 | SIGNOFF PASS, 30 checks, release run from a clean clone; own clock slew report fails (listed) | Release 1.2 |
 
 ## Targets and results
 
-Figures come from the recorded sign-off of commit `6845561` and its own checks (sign-off rows), and from the targets named in the last column, made on the clean clone of the same commit, whose layout is identical; the runs are recorded in `runs/`.
+Figures come from the release run above and from the targets named in the last column, all on the release build; the runs are recorded in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -40,9 +40,10 @@ Figures come from the recorded sign-off of commit `6845561` and its own checks (
 | Outline | square die within 7 mm2 (6,969,600 um2), 62% utilization | 2640 x 2640 um, 6.97 mm2; 61.3% with the spare cells (standard cells over the core less the SRAMs). The die is pad-limited: its 99 pads take 25 slots a side at 80 um between the corner cells. The next smaller square die, 2560 um with 24 slots a side, would hold only 96 of them, and even with three pads fewer its 1880 um core, inside the same 340 um ring, would need 67.8% utilization (1.697 mm2 of cells in 3.534 mm2 less 1.033 mm2 of SRAMs) | sign-off, goals and placement; layout report |
 | Cells | about 105,000, 15 SRAMs planned | 104,602 placed cells with the 1,786 spare cells, 13 SRAMs (8 lanes + 5) | sign-off, placement |
 | Static IR drop at the peak | 1.6% per rail at the peak workload (2% at 1.25 times) | 0.193% (2.32 mV) | sign-off, ir |
-| Supply current density | under half the LEF DC limit at 1.25 times the peak | 41.5% of that limit on sign-off's currents | own check `current_density` |
+| Static IR drop, report | 2% at 1.25 times the peak; idle reported | 0.275% at 1.25 times the peak | `make power_reports` |
+| Supply current density | under half the LEF DC limit at 1.25 times the peak | 41.5% of that limit on sign-off's currents; 20.6% at 1.25 times the peak on the report's own solve | own check `current_density` |
 | Clock trunks | twice the minimum width from pad to the first gating level | 104 trunk nets on the double-width rule, no default-width step over 2 um (longest 1.68 um) | own check `trunk_width` |
-| Idle power | standard cells at most 15% of full load | 14.45% (4.46 of 30.90 mW), spare leakage included | own check `idle_power` |
+| Idle power | standard cells at most 15% of full load | 14.45% (4.46 of 30.90 mW), spare leakage included | own check `idle_power`; `make power_reports` |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide running over 50 um (the kit's TM2.bR) | 5.00 um, no closer pair | own check `tm2_spacing` |
 | Signal layers | Metal1 to Metal5, TopMetal1 and TopMetal2 for power | no signal above Metal5 | sign-off, routing |
 | Scan | eight chains on the data pads, 25 MHz shift | 8 chains of 1,649 flops, shifted end to end on the final netlist; load, capture and unload with the layout's delays at the slow and fast corners equal to zero delay (SRAM read registers excepted) | own checks `scan_shift`, floorplan; `make timing_sims` |
@@ -56,14 +57,13 @@ Figures come from the recorded sign-off of commit `6845561` and its own checks (
 
 ## Status
 
-Closed: the layout of release 1.2 is signed off by its recorded sign-off (above), with spare cells placed, reported and checked (the check seen to fail on its kept bad case), front-end fill that a metal change can't move and the hash of the stream's front-end layers (run record Spare cells and the base for a fix in metal), the register clock pin slew back to 65.0 ps at its cause (run record Clock tree slew at the slow corner), and the hold cells traced by mode and class of path, with the scan order by clock domain (run record Hold cells by mode and class of path). Scan capture is timed in `shift`, the timing with the metal fill passes, and the timing models are compared with flat timing in all three modes. The integration notes give the views, pad order, supplies, clocks, reset order, test procedures, the use of the spare cells and the known misses.
+Closed: release 1.2 is signed off by its release run (above), with spare cells placed, reported and checked (the check seen to fail on its kept bad case), front-end fill that a metal change can't move and the hash of the stream's front-end layers (run record Spare cells and the base for a fix in metal), the register clock pin slew back to 65.0 ps at its cause (run record Clock tree slew at the slow corner), and the hold cells traced by mode and class of path, with the scan order by clock domain (run record Hold cells by mode and class of path). Scan capture is timed in `shift`, the timing with the metal fill passes, and the timing models are compared with flat timing in all three modes. The integration notes give the views, pad order, supplies, clocks, reset order, test procedures, the use of the spare cells and the known misses.
 
 Open (those that touch integration are also listed in the integration notes as known misses):
 
 - The timing models read the output bus up to 0.145 ns pessimistic (the clock reconvergence credit that flat timing takes and a model can't), and the reset bounds at `rst_n` and `tap_trst_n`, which ignore the clock latency, can't be carried by an arc: a user times them by the flat figures that the integration notes give. The models' late clock-to-output arcs lie up to 7 ps above flat timing for a cause not found, and their `IOVDD` voltage map reads the core voltage.
 - Release 1.2's own slow-corner clock slew bar is missed at 116 inner pins of the clock trunks and gated branches (up to 234.8 ps), and `make clock_slew`, which `make signoff` runs, fails on them. Holding them within 150 ps took the idle share of the standard-cell power to 15.77%, over the specification's 15%, and the specification's target was kept. The clock pads' own output nets are over the bar too: the kit's input pad drives 186 ps at any load at the slow corner, and the `tap_tck` pad, 170 um from the nearest row past an SRAM, reads 407 ps.
 - The spare check holds the layout to the plan that the same build wrote, so a fault of the spare stage that the plan repeats is not caught. The spare grid is even over the free rows rather than denser over the logic, since the logic fills the free rows evenly and the 150 um reach already takes 94 groups.
-- The power reports (`make power_reports`) were not run on release 1.2; the idle share and the drop come from the own check and sign-off.
 - The fill is extracted as grounded metal, the worse case the rules allow; floating fill and crosstalk are not analysed.
 - The flow's own timing reads the kit's newer cell views and sign-off the platform's, so the flow reads setup about 0.07 ns below sign-off on the same layout.
 - OpenROAD and sign-off count each flop's unconditional internal power at full duty, the layout tool does not; by the layout tool's figure the idle share would be higher. SRAM power is an estimate (at most 1.84 mW at the peak by enabled cycles, against 0.06 mW from the models).
