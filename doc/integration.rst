@@ -588,7 +588,7 @@ The layout carries spare gates and flops for a later fix in the metal layers alo
    * - ``flow/spare_nearest.py``
      - the free spares of one function nearest to an instance or a point, with their distances
    * - ``make check_spares``
-     - fails where a spare of the plan is missing, moved or resized, where one of its pins is open or on another net than its planned one (two pins swapped between the low and high tie nets among them), or where a tie net reaches any other pin
+     - fails where a spare of the plan is missing, moved or resized, where one of its pins is open or on another net than its planned one (two pins swapped between the low and high tie nets among them), or where a tie net reaches any other pin. The layout is compared with the plan of its own build (item ``spares``) and with the committed plan of the release, ``flow/spares_plan.csv`` (item ``spares.committed``), so a fault that the spare stage repeats in its own plan is caught
 
 A spare is free while its pins are connected exactly as the plan lists them. One whose pins are on its own tie nets alone but not as planned is reported as miswired and is not offered as free. Distances are taken in a straight line to the centre of the spare's cell. The five free NAND spares nearest to a register, for example, are listed by
 
@@ -643,7 +643,7 @@ The items below are known and not mended in this release. None of them fails a c
      - the views' parasitics and sign-off's extraction hold no fill. Extracted as grounded metal, the fill (0.42 um from drawn metal on Metal1 to Metal3, 1.0 um on Metal4 and Metal5) takes the slow-corner setup slack from +0.250 to +0.240 ns and the register clock pin slew at the typical corner from 65.0 to 67.6 ps. Floating fill and crosstalk were not analysed
      - keep 0.05 ns of the setup slack at the slow corner for the fill
    * - Clock slew at the slow corner
-     - every clock pin of a register, SRAM or clock gate is within 150 ps at the slow corner, but 116 inner pins of the trunks and gated branches read up to 235 ps, since holding them took the idle share over its budget. The ``tap_tck`` pad faces spy SRAM 3, 170 um from the nearest row, and its output reads 407 ps; the kit's input pad reads 186 ps at any load at that corner
+     - every clock pin of a register, SRAM or clock gate is within 150 ps at the slow corner, but 116 inner pins of the trunks and gated branches read up to 235 ps, since holding them took the idle share over its budget. The ``tap_tck`` pad faces spy SRAM 3, 170 um from the nearest row, and its output reads 407 ps, over the 375 ps that the pad cell's own table and the 10 ps wire allowance give at its 127 fF. The ``core_clk`` and ``rx_clk`` pads read 186 and 185 ps against 197 and 196 ps
      - none; sign-off's clock-pin slew (typical corner) and every timing check pass
    * - DRC deck
      - the kit's extra rules were not run, as at every release of over 10,000 cells

@@ -791,7 +791,7 @@ Clock structure
 
 A project script measures these nets on the routed design.
 
-Every clock pin of a register, an SRAM or a clock gate, and every pin of the test clock mux and the forwarded clock, is held to 150 ps of slew at the slow corner in every mode, with the metal fill in the extraction. Tree cells, gate outputs and pads whose loads read over 100 ps on placement estimates are sized or buffered after the tree is built. The SRAM read registers that take a delayed clock are grouped by place, at most 150 um across, each group behind its own buffer. The long trunk nets and some gated branches read up to 235 ps at the slow corner, because holding them to 150 ps raised the idle share of the standard-cell power over its 15% budget. The clock pads' own outputs are also over it: the kit's input pad drives no faster than 186 ps at the slow corner at any load.
+Every clock pin of a register, an SRAM or a clock gate, and every pin of the test clock mux and the forwarded clock, is held to 150 ps of slew at the slow corner in every mode, with the metal fill in the extraction. Tree cells, gate outputs and pads whose loads read over 100 ps on placement estimates are sized or buffered after the tree is built. The SRAM read registers that take a delayed clock are grouped by place, at most 150 um across, each group behind its own buffer. The long trunk nets and some gated branches read up to 235 ps at the slow corner, because holding them to 150 ps raised the idle share of the standard-cell power over its 15% budget. The kit's input pad drives no faster than 186 ps at the slow corner at any load, so the net from a clock pad's output to the input of the buffer beside it is held instead to the pad cell's own output transition at the slow corner, read from its Liberty table at the net's load and the pad's input slew, plus 10 ps for the wire.
 
 Sizing
 ------

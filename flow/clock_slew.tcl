@@ -22,7 +22,8 @@ switch $corner {
         set sram fast_1p32V_m55C
     }
 }
-set libraries [list $platform/lib/sg13g2_stdcell_$corner_name.lib $kit/sg13g2_io/lib/$io.lib \
+set pad_library $kit/sg13g2_io/lib/$io.lib
+set libraries [list $platform/lib/sg13g2_stdcell_$corner_name.lib $pad_library \
     $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_$sram.lib \
     $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_$sram.lib]
 foreach library $libraries {
@@ -75,6 +76,22 @@ foreach clock [all_clocks] {
     }
 }
 
+# the input pad of each clock port and the net from its output to the feed buffer
+set clock_pads {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        if {![get_property $source is_port]} continue
+        set port [get_full_name $source]
+        set bterm [$block findBTerm $port]
+        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} continue
+        foreach iterm [[$bterm getNet] getITerms] {
+            set output [[$iterm getInst] findITerm p2c]
+            if {[[$iterm getMTerm] getName] ne "pad" || $output eq "NULL" || [$output getNet] eq "NULL"} continue
+            dict set clock_pads $port [list [$iterm getInst] [$output getNet]]
+        }
+    }
+}
+
 # every pin on the clock nets, with the net's driver, fanout, span and load
 set_cmd_units -capacitance fF -time ns
 set output [open $figures.new w]
@@ -82,6 +99,10 @@ puts $output "corner $corner"
 puts $output "def $::env(DEF)"
 puts $output "spef $::env(SPEF)"
 puts $output "nets [llength $clock_nets] cells [llength $clock_cells]"
+dict for {port pad} $clock_pads {
+    lassign $pad inst net
+    puts $output "pad $port [$inst getName] [[$inst getMaster] getName] [string map {\\ {}} [$net getName]] $pad_library"
+}
 set pins {}
 foreach net $clock_nets {
     set box [$net getTermBBox]
@@ -124,6 +145,21 @@ foreach mode $modes {
             }
         }
         puts $output "slew $mode [get_full_name $pin] $master $net $slew"
+    }
+
+    # rise and fall at each clock pad's input
+    dict for {port pad} $clock_pads {
+        set pin [get_pins -quiet [[lindex $pad 0] getName]/pad]
+        set slews {}
+        foreach edge {rise fall} {
+            set slew none
+            foreach vertex [expr {$pin eq "" ? {} : [$pin vertices]}] {
+                set value [$vertex slew_scenes_string $edge $scenes max 0 4]
+                if {[string is double -strict $value] && ($slew eq "none" || $value > $slew)} { set slew $value }
+            }
+            lappend slews $slew
+        }
+        puts $output "input $mode $port [join $slews]"
     }
 }
 close $output

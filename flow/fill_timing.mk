@@ -66,10 +66,15 @@ fill_timing: $(FILL_CORNERS:%=$(FILL_TIMING_DIR)/without/%.txt) $(FILL_CORNERS:%
 		--recorded $(FILL_TIMING_DIR)/layout.hash --output $(FILL_REPORTS_DIR)/fill_timing.rpt
 
 # slew at every pin of the clock networks, at each corner and in each mode, with the fill in the extraction
+# A clock pad's own output net is held to the pad cell's Liberty transition at its load, plus a wire allowance, since
+# the kit's input pad drives no faster than about 186 ps at the slow corner.
 CLOCK_SLEW_BAR_PS ?= 150
+CLOCK_PAD_WIRE_PS ?= 10
 CLOCK_SLEW_FILES := flow/clock_slew.tcl flow/clock_trunks.tcl flow/parasitics.tcl $(SDC_FILES)
+CLOCK_SLEW_REPORT = $(FILL_PIN) python3 flow/clock_slew_report.py --bar-ps $(CLOCK_SLEW_BAR_PS) \
+	--pad-wire-ps $(CLOCK_PAD_WIRE_PS) --libraries flow/libraries.tcl
 
-.PHONY: clock_slew
+.PHONY: clock_slew clock_slew_pad_test
 
 $(FILL_TIMING_DIR)/clock_slew/%.txt: $(FILL_TIMING_DIR)/layout.hash $(FILL_TIMING_DIR)/fill.spef $(CLOCK_SLEW_FILES)
 	@mkdir -p $(@D)
@@ -77,8 +82,26 @@ $(FILL_TIMING_DIR)/clock_slew/%.txt: $(FILL_TIMING_DIR)/layout.hash $(FILL_TIMIN
 		-threads $(FILL_THREADS) -exit flow/clock_slew.tcl > $(FILL_TIMING_DIR)/clock_slew/$*.log 2>&1 || \
 		{ tail -n 5 $(FILL_TIMING_DIR)/clock_slew/$*.log; exit 1; }
 
-clock_slew: $(FILL_CORNERS:%=$(FILL_TIMING_DIR)/clock_slew/%.txt) flow/clock_slew_report.py
-	$(FILL_PIN) python3 flow/clock_slew_report.py --figures $(FILL_TIMING_DIR)/clock_slew \
-		--spef $(FILL_TIMING_DIR)/fill.spef --bar-ps $(CLOCK_SLEW_BAR_PS) \
+clock_slew: $(FILL_CORNERS:%=$(FILL_TIMING_DIR)/clock_slew/%.txt) flow/clock_slew_report.py flow/libraries.tcl
+	$(CLOCK_SLEW_REPORT) --figures $(FILL_TIMING_DIR)/clock_slew --spef $(FILL_TIMING_DIR)/fill.spef \
 		--inputs $(FILL_GDS) $(FILL_DEF) $(FILL_BASE_SPEF) $(FILL_TIMING_DIR)/fill.spef $(SDC_FILES) \
 		--recorded $(FILL_TIMING_DIR)/layout.hash --output $(FILL_REPORTS_DIR)/clock_slew.rpt
+
+# the pad check must fail at the slow corner on a copy of the layout whose core_clk feed buffer is moved 150 um into
+# the core, with the wire that the tap_tck pad net had at release 1.2
+CLOCK_PAD_TEST_DIR ?= $(FILL_TIMING_DIR)/pad_test
+clock_slew_pad_test: $(FILL_TIMING_DIR)/fill.spef
+	mkdir -p $(CLOCK_PAD_TEST_DIR)/figures
+	$(FILL_PIN) python3 tests/cases/clock_pad_far.py $(FILL_DEF) $(FILL_TIMING_DIR)/fill.spef \
+		tests/cases/clock_pad_far.spef $(CLOCK_PAD_TEST_DIR)/far.def $(CLOCK_PAD_TEST_DIR)/far.spef \
+		--clock core_clk --move 0 150
+	ROOT=$(ROOT) CORNER=slow DEF=$(CLOCK_PAD_TEST_DIR)/far.def SPEF=$(CLOCK_PAD_TEST_DIR)/far.spef \
+		FIGURES=$(CLOCK_PAD_TEST_DIR)/figures/slow.txt $(FILL_PIN) openroad -no_init -threads $(FILL_THREADS) -exit \
+		flow/clock_slew.tcl > $(CLOCK_PAD_TEST_DIR)/figures/slow.log 2>&1 || \
+		{ tail -n 5 $(CLOCK_PAD_TEST_DIR)/figures/slow.log; exit 1; }
+	$(CLOCK_SLEW_REPORT) --figures $(CLOCK_PAD_TEST_DIR)/figures --spef $(CLOCK_PAD_TEST_DIR)/far.spef --corners slow \
+		--output $(CLOCK_PAD_TEST_DIR)/clock_slew.rpt > /dev/null; \
+		status=$$?; sed -n '/^clock pad output nets/,/^$$/p' $(CLOCK_PAD_TEST_DIR)/clock_slew.rpt; \
+		grep "clock pad core_clk" $(CLOCK_PAD_TEST_DIR)/clock_slew.rpt; \
+		test $$status -eq 1 && grep -q "^OVER slow func: clock pad core_clk:" $(CLOCK_PAD_TEST_DIR)/clock_slew.rpt
+	rm -f $(CLOCK_PAD_TEST_DIR)/far.def $(CLOCK_PAD_TEST_DIR)/far.spef

@@ -34,10 +34,15 @@ class Spare:
 def read_plan(path):
     with open(path) as plan_file:
         lines = plan_file.read().rstrip().split("\n")
-    if [field.strip() for field in lines[0].split(",")] != PLAN_FIELDS:
+
+    # the committed plan opens with remark lines
+    remarks = 0
+    while remarks < len(lines) and lines[remarks].startswith("#"):
+        remarks += 1
+    if remarks == len(lines) or [field.strip() for field in lines[remarks].split(",")] != PLAN_FIELDS:
         raise ValueError(f"{path} has no plan header")
     spares = {}
-    for number, line in enumerate(lines[1:], start=2):
+    for number, line in enumerate(lines[remarks + 1:], start=remarks + 2):
         fields = [field.strip().strip('"') for field in line.split(",")]
         named = re.match(r"^spare_g\d+_([a-z0-9]+)_\d+$", fields[0]) if len(fields) == 8 else None
         entries = fields[7].split() if len(fields) == 8 else []

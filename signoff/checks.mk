@@ -9,6 +9,7 @@ SIGNOFF_DEF ?= $(ROUTED_DEF)
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 CHAIN_FILE ?= $(FLOW_DIR)/scan_chains.txt
 SPARE_PLAN ?= $(FLOW_DIR)/spares.csv
+SPARE_PLAN_COMMITTED ?= flow/spares_plan.csv
 PLATFORM_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 
 # chains are demanded once the flow has a stitching stage
@@ -26,14 +27,40 @@ endef
 .PHONY: checks check_floorplan check_current_density check_tm2_spacing check_trunk_width check_spares
 checks: check_floorplan check_current_density check_tm2_spacing check_trunk_width check_spares
 
-check_floorplan:
-	$(call own_check,ROOT=$(ROOT) PLACED_DEF=$(PLACED_DEF) SCAN_CHAINS=$(SCAN_CHAINS) CHAIN_FILE=$(CHAIN_FILE),signoff/checks/floorplan.tcl,floorplan)
+# utilization is read from the final layout, the other items from the placed design
+check_floorplan: $(ROUTED_DEF)
+	$(call own_check,ROOT=$(ROOT) PLACED_DEF=$(PLACED_DEF) ROUTED_DEF=$(ROUTED_DEF) SCAN_CHAINS=$(SCAN_CHAINS) \
+		CHAIN_FILE=$(CHAIN_FILE),signoff/checks/floorplan.tcl,floorplan)
 
 check_trunk_width:
 	$(call own_check,ROOT=$(ROOT) ROUTED_DEF=$(ROUTED_DEF) TAPER_LIMIT_UM=$(TAPER_LIMIT_UM),signoff/checks/trunk_width.tcl,trunk_width)
 
 check_spares:
-	$(call own_check,ROOT=$(ROOT) ROUTED_DEF=$(ROUTED_DEF) SPARE_PLAN=$(SPARE_PLAN),signoff/checks/spares.tcl,spares)
+	$(call own_check,ROOT=$(ROOT) ROUTED_DEF=$(ROUTED_DEF) SPARE_PLAN=$(SPARE_PLAN) \
+		SPARE_PLAN_COMMITTED=$(SPARE_PLAN_COMMITTED),signoff/checks/spares.tcl,spares)
+
+# the committed plan, from a build's plan and final layout as they stand, so that no flow stage is started
+SPARE_PLAN_LAYOUT ?=
+.PHONY: spares_plan check_spares_test
+spares_plan:
+	@test -n "$(SPARE_PLAN_LAYOUT)" || \
+		{ echo "spares_plan: name the build, as in SPARE_PLAN_LAYOUT='release 1.2, commit 6845561'"; exit 1; }
+	$(PIN) python3 flow/spares_plan.py --plan $(FLOW_DIR)/spares.csv --def $(ROUTED_DEF) --layout "$(SPARE_PLAN_LAYOUT)" \
+		--output flow/spares_plan.csv
+
+# the check must fail on a committed plan with one spare moved by a site, and on one with one tie changed, while the
+# build's plan still passes
+SPARES_TEST_DIR ?= $(ROOT)/build/checks/spares_test
+check_spares_test:
+	mkdir -p $(SPARES_TEST_DIR)
+	for fault in moved tie; do \
+		patch -s -o $(SPARES_TEST_DIR)/$$fault.csv flow/spares_plan.csv tests/cases/spares_plan_$$fault.patch || exit 1; \
+		$(MAKE) --no-print-directory check_spares CHECKS_DIR=$(SPARES_TEST_DIR)/$$fault \
+			SPARE_PLAN_COMMITTED=$(SPARES_TEST_DIR)/$$fault.csv > $(SPARES_TEST_DIR)/$$fault.log 2>&1; \
+		status=$$?; cat $(SPARES_TEST_DIR)/$$fault.log; \
+		test $$status -ne 0 && grep -q "^CHECK spares PASS" $(SPARES_TEST_DIR)/$$fault.log && \
+			grep -q "^CHECK spares.committed FAIL 1 faults" $(SPARES_TEST_DIR)/$$fault.log || exit 1; \
+	done
 
 check_current_density:
 	@$(PIN) python3 signoff/checks/current_density.py --def $(SIGNOFF_DEF) \

@@ -37,26 +37,50 @@ item die {
         [format "square, at most 7.000 mm2; %.2f x %.2f um" $width $height]
 }
 
-# utilization
-# standard cells count with every scan, tree and repair buffer and without fill. The core is the rows' extent
+# utilization of the final layout
+# Every standard cell counts but fill and decap (class CORE SPACER), so spare, tree, hold and antenna cells are in, and
+# the core is the rows' extent less the SRAMs. The final DEF goes into a database of its own, because the other items
+# read the placed design.
 item utilization {
+    set final_def $::env(ROUTED_DEF)
+    if {![file readable $final_def]} { error "no final layout at $final_def" }
+    set final_db [odb::dbDatabase_create]
+    foreach lef {sg13g2_tech sg13g2_stdcell sg13g2_io bondpad_70x70 RM_IHPSG13_1P_256x48_c2_bm_bist
+        RM_IHPSG13_1P_256x64_c2_bm_bist} {
+        odb::read_lef $final_db $platform/lef/$lef.lef
+    }
+    odb::read_def [$final_db getTech] $final_def
+    set final [[$final_db getChip] getBlock]
+    set final_dbu [$final getDbUnitsPerMicron]
+
     set cell_area 0.0
     set macro_area 0.0
-    foreach inst [$block getInsts] {
+    set counts {cells 0 spares 0 antenna 0 left 0 unplaced 0}
+    foreach inst [$final getInsts] {
         set master [$inst getMaster]
-        set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+        set area [expr {double([$master getWidth]) * [$master getHeight] / $final_dbu / $final_dbu}]
         if {[$master isBlock]} {
             set macro_area [expr {$macro_area + $area}]
-        } elseif {[$master isCore] && [$master getType] ne "CORE_SPACER"} {
+        } elseif {[$master isCore] && [$master getType] eq "CORE_SPACER"} {
+            dict incr counts left
+        } elseif {[$master isCore]} {
+            if {![$inst isPlaced]} { dict incr counts unplaced }
             set cell_area [expr {$cell_area + $area}]
+            dict incr counts cells
+            if {[string match spare_* [$inst getName]]} { dict incr counts spares }
+            if {[$master getType] eq "CORE_ANTENNACELL"} { dict incr counts antenna }
         }
     }
-    set core [$block getCoreArea]
-    set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-    if {$core_area <= $macro_area} { error "no core rows" }
+    if {[dict get $counts unplaced]} { error "[dict get $counts unplaced] standard cells of $final_def not placed" }
+    set core [$final getCoreArea]
+    set core_area [expr {double([$core dx]) * [$core dy] / $final_dbu / $final_dbu}]
+    if {$core_area <= $macro_area} { error "no core rows in $final_def" }
+    puts [format "    %s: %d standard cells with %d spares and %d antenna diodes, %d fill and decap cells left out" \
+        [file tail $final_def] [dict get $counts cells] [dict get $counts spares] [dict get $counts antenna] \
+        [dict get $counts left]]
     set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
     verdict utilization [expr {$utilization >= 55.0 && $utilization <= 63.0}] [format %.1f $utilization] % \
-        [format "55.0 to 63.0, target 62; cells %.4f mm2, core %.4f mm2, SRAMs %.4f mm2" \
+        [format "55.0 to 63.0, target 62; cells %.4f mm2 of the final layout, core %.4f mm2, SRAMs %.4f mm2" \
             [expr {$cell_area / 1e6}] [expr {$core_area / 1e6}] [expr {$macro_area / 1e6}]]
 }
 
