@@ -24,8 +24,10 @@ set results [open $work/power.txt w]
 # again, with its period, on the pad output that it enters the core by, so that its port starts the propagation like
 # any other input and every pin behind it takes the simulated activity. Generated clocks lose their master by the
 # move and are dropped, and their pins are annotated like any other.
+set generated [dict create]
 foreach clock [all_clocks] {
     if {[get_property $clock is_generated]} {
+        dict set generated [get_name $clock] [lmap source [get_property $clock sources] { get_full_name $source }]
         puts $results "dropped generated clock [get_name $clock]"
         delete_generated_clock $clock
     }
@@ -153,6 +155,7 @@ foreach inst [$block getInsts] {
 # The trunk is every cell on a path from the pad to a clock gate, and the leaves reach registers and macros alone.
 set group [dict create]
 set tree_of [dict create]
+set sink_clock [dict create]
 set served [dict create]
 dict for {clock pad} $pads {
     lassign [clock_tree [[$pad findITerm p2c] getNet]] cells sinks
@@ -170,8 +173,10 @@ dict for {clock pad} $pads {
         set inst [$sink getInst]
         if {[is_clock_gate $inst]} {
             lappend nets [$sink getNet]
+            dict set sink_clock [plain [$inst getName]] $clock
         } elseif {[is_register $inst]} {
             dict set group [plain [$inst getName]] ungated_registers
+            dict set sink_clock [plain [$inst getName]] $clock
         }
     }
     while {[llength $nets]} {
@@ -210,6 +215,60 @@ foreach inst [$block getInsts] {
             dict lappend gate_registers $gate [plain [$register getName]]
             dict set group [plain [$register getName]] gated_registers
         }
+    }
+}
+
+# forwarded clocks, from the divider register through the source buffer to the pad
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return NULL
+}
+
+dict for {clock sources} $generated {
+    set cells {}
+    set pads_reached 0
+    set register ""
+    foreach source $sources {
+        if {![regexp {^(.+)/([^/]+)$} [plain $source] -> name pin] || ![dict exists $insts $name]} {
+            puts $results "error forwarded clock $clock has its source on no cell pin ($source)"
+            continue
+        }
+        set inst [dict get $insts $name]
+        while {$inst ne "NULL"} {
+            if {[is_register $inst]} {
+                set register [plain [$inst getName]]
+                lappend cells $register
+                break
+            }
+            set next NULL
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal] && [passes_clock $input] && [$input getNet] ne "NULL"} {
+                    set next [driver_of [$input getNet]]
+                }
+            }
+            if {$next eq "NULL"} break
+            lappend cells [plain [$inst getName]]
+            set inst $next
+        }
+        lassign [clock_tree [[[dict get $insts $name] findITerm $pin] getNet]] repeaters sinks
+        lappend cells {*}$repeaters
+        foreach sink $sinks {
+            if {[string match sg13g2_IOPad* [[[$sink getInst] getMaster] getName]]} { incr pads_reached }
+        }
+    }
+    if {$register eq ""} {
+        puts $results "error forwarded clock $clock starts at no register"
+    } elseif {$pads_reached == 0} {
+        puts $results "error forwarded clock $clock reaches no pad"
+    } else {
+        puts $results "forwarded clock $clock from $register, [llength [lsort -unique $cells]] cells"
+    }
+    foreach cell [lsort -unique $cells] {
+        dict set group $cell forwarded_clock
+        dict set tree_of $cell $clock
+        dict unset sink_clock $cell
     }
 }
 
@@ -332,8 +391,11 @@ foreach window {idle workload} {
     set trees [dict create]
     set wires [dict create]
     set masters [dict create]
+    set clock_masters [dict create]
     set shares [dict create]
     set modules [dict create]
+    set held [dict create]
+    set spares [dict create]
     set cell_power [dict create]
     foreach cell [get_cells *] {
         set name [get_full_name $cell]
@@ -351,10 +413,29 @@ foreach window {idle workload} {
         dict set cell_power $name [list $internal $switching]
         add rows $kind $dynamic
         add rows leakage $leakage
+
+        # spare cells, by the name prefix of the spare stage
+        if {[string match spare_* $name]} {
+            add spares leakage $leakage
+            add spares dynamic $dynamic
+        }
+
+        # gates and ungated registers are listed by clock beside the tree cells
+        set clock ""
         if {[dict exists $tree_of $name]} {
-            add trees "$kind [dict get $tree_of $name]" $dynamic
-            add wires "$kind [dict get $tree_of $name]" $switching
+            set clock [dict get $tree_of $name]
+        } elseif {[dict exists $sink_clock $name]} {
+            set clock [dict get $sink_clock $name]
+        }
+        if {$clock ne ""} {
+            add trees "$kind $clock" $dynamic
+            add wires "$kind $clock" $switching
+            add clock_masters "$kind $clock [[$inst getMaster] getName]" $dynamic
+        }
+        if {[dict exists $tree_of $name]} {
             add masters "$kind [[$inst getMaster] getName]" $dynamic
+        }
+        if {[dict exists $served $name]} {
             set counts [dict get $served $name]
             set sinks [tcl::mathop::+ {*}[dict values $counts]]
             if {$sinks == 0} {
@@ -367,15 +448,41 @@ foreach window {idle workload} {
         if {[string match *registers $kind]} {
             add modules "$kind [module_of $inst]" $dynamic
         }
+
+        # ungated registers whose outputs never change in the window
+        if {$kind eq "ungated_registers"} {
+            set toggles 0
+            set known 1
+            foreach output [$inst getITerms] {
+                if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+                set key [plain [[$output getNet] getName]]
+                if {[dict exists $nets $key]} {
+                    incr toggles [lindex [dict get $nets $key] 3]
+                } else {
+                    set known 0
+                }
+            }
+            if {$known && $toggles == 0} {
+                add held "$kind [module_of $inst]" $dynamic
+            }
+        }
     }
 
     set breakdown [open $work/${window}_breakdown.txt w]
-    foreach kind {trunk leaves gates gated_trees ungated_registers gated_registers other_registers combinational
-        leakage} {
+    foreach kind {trunk leaves gates gated_trees ungated_registers forwarded_clock gated_registers other_registers
+        combinational leakage} {
         lassign [expr {[dict exists $rows $kind] ? [dict get $rows $kind] : {0 0.0 0}}] cells power active
         puts $breakdown [format "group %s cells %d active %d mw %.4f" $kind $cells $active [expr {1e3 * $power}]]
     }
-    foreach table {trees wires masters shares modules} prefix {tree wires masters serves registers} {
+
+    # spare cells are within the groups above, and their leakage is written with more digits
+    foreach part {leakage dynamic} {
+        lassign [expr {[dict exists $spares $part] ? [dict get $spares $part] : {0 0.0 0}}] cells power active
+        puts $breakdown [format "spares %s cells %d active %d mw %.6f" $part $cells $active [expr {1e3 * $power}]]
+    }
+
+    foreach table {trees wires masters clock_masters shares modules held} \
+        prefix {tree wires masters clock_masters serves registers held} {
         foreach key [lsort [dict keys [set $table]]] {
             lassign [dict get [set $table] $key] cells power active
             puts $breakdown [format "%s %s cells %d active %d mw %.4f" $prefix $key $cells $active \

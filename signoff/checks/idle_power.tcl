@@ -108,7 +108,8 @@ foreach window {idle workload} {
             dict set cells $part [list $count $active $milliwatts]
         }
     }
-    set parts {trunk leaves gates gated_trees ungated_registers gated_registers other_registers combinational leakage}
+    set parts {trunk leaves gates gated_trees ungated_registers forwarded_clock gated_registers other_registers
+        combinational leakage}
     set sum 0.0
     foreach part $parts {
         if {![dict exists $cells $part]} break
