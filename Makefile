@@ -96,8 +96,8 @@ $(FLOW_DIR)/3_3_place.odb: $(FLOW_DIR)/3_3_place.hash
 # clock trees, then setup and hold repair at both corners
 cts: $(FLOW_DIR)/4_cts.odb $(FLOW_DIR)/4_cts.rpt
 
-$(FLOW_DIR)/4_cts.hash: FORCE $(FLOW_DIR)/3_3_place.odb flow/cts.tcl flow/clock_trunks.tcl flow/useful_skew.tcl \
-		flow/hold_padding.tcl $(TIMING_FILES)
+$(FLOW_DIR)/4_cts.hash: FORCE $(FLOW_DIR)/3_3_place.odb flow/cts.tcl flow/clock_distribution.tcl flow/clock_trunks.tcl \
+		flow/useful_skew.tcl flow/hold_padding.tcl $(TIMING_FILES)
 	$(call content_hash,$(LAYOUT_VERSION))
 
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_cts.hash
@@ -253,11 +253,17 @@ MODEL_MODES := func shift
 MODEL_FILES := $(foreach corner,$(CORNERS),$(MODEL_MODES:%=$(HANDOFF_DIR)/rosetown_$(corner)_%.lib))
 .PHONY: handoff
 handoff: $(HANDOFF_DIR)/rosetown.gds $(MODEL_FILES) $(MODES:%=$(HANDOFF_DIR)/rosetown_%.sdc) \
-	$(HANDOFF_DIR)/model_check.rpt sdf $(HANDOFF_DIR)/spares.rpt
+	$(HANDOFF_DIR)/model_check.rpt sdf $(HANDOFF_DIR)/spares.rpt $(HANDOFF_DIR)/hold_classes.rpt
 
 $(HANDOFF_DIR)/rosetown.gds: $(FLOW_DIR)/rosetown.gds
 	@mkdir -p $(@D)
 	cp $< $@
+
+# hold and input delay cells of the final layout by the class of the pins they feed
+$(HANDOFF_DIR)/hold_classes.rpt: $(FLOW_DIR)/6_final.odb flow/hold_classes.tcl
+	@mkdir -p $(@D)
+	DATABASE=$< $(call layout,flow/hold_classes.tcl,$@.log)
+	@grep '^HOLD ' $@.log > $@ || { tail -n 5 $@.log; exit 1; }
 
 # spare cells of the final layout against the plan of the spares stage
 $(HANDOFF_DIR)/spares.rpt: $(FLOW_DIR)/6_final.def $(FLOW_DIR)/spares.csv flow/spare_report.py

@@ -230,7 +230,7 @@ The die is 2640 x 2640 um (6.97 mm2), with the core area starting 340 um inside 
 
 Each side has 25 pad slots between its corner cells. Slots are numbered from 0, west to east on the north and south sides and south to north on the west and east sides. The centre of slot ``k`` lies 360 + 80 ``k`` um from the die's west edge on the north and south sides and from its south edge on the west and east sides. Its bond pad is centred on the same line, 105 um from the die edge. The only empty slot, east slot 0, holds I/O filler cells.
 
-Signal inputs use ``sg13g2_IOPadIn`` and signal outputs ``sg13g2_IOPadOut16mA``. The supply pads are listed again by net under Supplies.
+Signal inputs use ``sg13g2_IOPadIn`` and signal outputs ``sg13g2_IOPadOut16mA``. The supply pads are listed again by net under Supplies. The three clock inputs, ``tap_tck``, ``core_clk`` and ``rx_clk``, take south slots 11 to 13, the only south slots whose pads face standard-cell rows rather than a spy SRAM. Up to release 1.2, ``tap_tck`` and ``test_mode`` held each other's slots.
 
 .. table:: South side, west to east
 
@@ -248,7 +248,7 @@ Signal inputs use ``sg13g2_IOPadIn`` and signal outputs ``sg13g2_IOPadOut16mA``.
    8     1000         ``rx_data[0]``  ``sg13g2_IOPadIn``
    9     1080         VDD             ``sg13g2_IOPadVdd``
    10    1160         VSS             ``sg13g2_IOPadVss``
-   11    1240         ``test_mode``   ``sg13g2_IOPadIn``
+   11    1240         ``tap_tck``     ``sg13g2_IOPadIn``
    12    1320         ``core_clk``    ``sg13g2_IOPadIn``
    13    1400         ``rx_clk``      ``sg13g2_IOPadIn``
    14    1480         ``rst_n``       ``sg13g2_IOPadIn``
@@ -256,7 +256,7 @@ Signal inputs use ``sg13g2_IOPadIn`` and signal outputs ``sg13g2_IOPadOut16mA``.
    16    1640         IOVDD           ``sg13g2_IOPadIOVdd``
    17    1720         IOVSS           ``sg13g2_IOPadIOVss``
    18    1800         ``tap_trst_n``  ``sg13g2_IOPadIn``
-   19    1880         ``tap_tck``     ``sg13g2_IOPadIn``
+   19    1880         ``test_mode``   ``sg13g2_IOPadIn``
    20    1960         ``tap_tms``     ``sg13g2_IOPadIn``
    21    2040         ``tap_tdi``     ``sg13g2_IOPadIn``
    22    2120         ``tap_tdo``     ``sg13g2_IOPadOut16mA``

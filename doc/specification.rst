@@ -537,7 +537,7 @@ Between fills the clocks run and no slice arrives, and standard-cell power must 
 
 In idle only the capture register, the FIFO pointers and synchronizers, ``slice_ctrl``, the enable registers beside the gates, the gate cells' own clock pins, the BIST sequencer, the ``tx_clk`` divider and output registers, the TAP and the ungated clock nets toggle. The spy control gate's enable is combinational, not registered, so that a BIST end or a request seen in a cycle opens the gate for that cycle's edge.
 
-The ungated part of the clock tree, from the ``core_clk`` pad to the gates and to the ungated registers, runs at full rate in idle, so it is kept short. The tree is built with up to 800 um between its cells. With 150 um the tree builder padded every shallow branch ahead of its gate to the latency of the deepest gated branch (3.6 ns), which put 759 cells ahead of the gates. After the tree is built, timing repair may neither resize nor buffer a clock net ahead of the gates, since that would grow the ungated part again. The gates and the branches behind them stay open to repair after routing, so that their enable and scan enable nets can be buffered. Clock gates at the far ends of long tree wires get a buffer of their own, which keeps their clock pins under 150 ps of slew at the typical corner. Idle power is measured on the final netlist over the idle window of the testbench's ``+test=idle`` run, and peak power over the ``+test=workload`` run. The SRAM Liberty models give a fixed energy for each access and a small fixed leakage, so SRAM power in both figures is an estimate. It lies outside the 15% budget, which counts standard cells only.
+The ungated part of the clock network, from each clock pad to the gates and to the ungated registers, runs at full rate in idle, so it is laid out by rule and kept short (Clock structure). The tree builder works behind the gates alone, so it pads no shallow branch ahead of a gate to the latency of the deepest one, which in earlier releases put hundreds of cells and most of a balanced trunk ahead of the gates. The gated branches then differ in latency, and timing repair holds the paths between them. After the tree is built, timing repair may neither resize nor buffer a clock net ahead of the gates, since that would grow the ungated part again. The gates and the branches behind them stay open to repair after routing, so that their enable and scan enable nets can be buffered. Idle power is measured on the final netlist over the idle window of the testbench's ``+test=idle`` run, and peak power over the ``+test=workload`` run. The SRAM Liberty models give a fixed energy for each access and a small fixed leakage, so SRAM power in both figures is an estimate. It lies outside the 15% budget, which counts standard cells only.
 
 Floorplan
 ---------
@@ -768,7 +768,37 @@ At 1.25 times the peak power every strap and via carries less than half the tech
 Clock structure
 ---------------
 
-``core_clk`` runs from its south pad up the strips' central gap into the spine, and from there to the clock gates. Every ungated clock net from a pad to a gate's clock pin is routed at twice the minimum width and twice the minimum spacing. This includes ``rx_clk`` through the test clock mux and ``tap_tck``. ``rx_clk`` has a short tree at the FIFO's write side. The SRAM clock pins hang on their lane's gated tree, not on a separate macro tree. ``tx_clk`` leaves the divider register through ``u_tx_clock_buffer`` and a chain of repeaters, at most 200 um apart, to its east pad.
+Each clock reaches its registers in two parts. The always-on part runs from the clock pad to the clock gates, to the test clock mux and to the registers that no gate covers, and it runs at full rate in idle. It is laid out by rule in the tree stage, before the tree builder runs, by ``flow/clock_distribution.tcl``, which finds the pads, gates and ungated registers by query. The tree builder then builds the trees behind the gates and behind the leaf cells of the ungated registers.
+
+A distribution starts at a feed cell beside the pad's output. The ungated registers are grouped by place, up to eight within 150 um, each group behind a leaf cell at its centre, and a register alone is driven by the distribution directly. The gates, the mux input, the leaf cells and the single registers are the taps of one tree. The taps are halved at the median of the wider side until one cell at the centre of a set can drive it, that is eight taps at most and no more load than an ``sg13g2_buf_8`` takes. The clock gates of each such set are moved beside its cell, up to 150 um from where placement put them, so that the always-on net to them is a few micrometres long and their enable nets take the distance instead. A repeater is placed wherever a tap lies more than one hop from its driver, and every cell is then sized for its final load. A pad's feed cell stays at ``sg13g2_buf_8`` or smaller, with a larger cell beside it where the load calls for one, so that the pad's own output stays at its fastest.
+
+``rx_clk`` passes the test clock mux, whose other input the ``core_clk`` distribution reaches for the test modes, and the receive distribution starts at the mux's output. ``tap_tck`` has a distribution of its own. ``tx_clk`` leaves the divider register through ``u_tx_clock_buffer`` and a chain of repeaters, at most 200 um apart, to its east pad. The three clock pads take the south slots that face standard-cell rows, so each feed cell stands beside its pad.
+
+The rules below come from the routed trunk nets of release 1.2, 37 double-width nets longer than 100 um on Metal4 and Metal5, extracted with the metal fill as grounded metal, and from the slow-corner Liberty tables (1.08 V, 125 C). A hop of 600 um leaves 33 ps of the 150 ps allowed at the slow corner for routing detours and extraction.
+
+.. list-table:: Distribution rules
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - wire capacitance with the fill
+     - 0.122 fF/um, 0.137 fF/um at the slow corner (capacitance scaled by 1.12)
+   * - wire resistance
+     - 0.57 ohm/um, and about 465 ohm per net in vias and pin tapers
+   * - routed length over the Manhattan spanning length
+     - 1.08 measured, 1.25 taken
+   * - load per um of Manhattan length
+     - 0.171 fF (0.137 fF times 1.25)
+   * - largest load for 100 ps at the driver's output
+     - ``sg13g2_buf_4`` 49 fF, ``sg13g2_buf_8`` 104 fF, ``sg13g2_buf_16`` 208 fF
+   * - hop
+     - 600 um of Manhattan length, 750 um routed
+   * - slew at a hop's far end
+     - 0.9 RC, 61 ps for 660 ohm and 103 fF, and 117 ps with the driver's 100 ps
+   * - taps per cell
+     - 8, the kit's fanout limit
+
+Behind the gates the tree builder places cells up to 800 um apart in clusters of eight sinks. Loads that lie more than one hop from their driver get a repeater amid them, tree cells whose loads read over 100 ps on placement estimates are sized up, and a gate whose output reads over it gets a buffer beside it. The SRAM read registers that take a delayed clock are grouped by place, at most 150 um across, each group behind its own buffer. Every ungated clock net from a pad to a gate's clock pin is routed at twice the minimum width and twice the minimum spacing, ``rx_clk`` through the test clock mux and ``tap_tck`` included.
 
 .. list-table:: Clock trunk rule
    :header-rows: 1
@@ -791,7 +821,7 @@ Clock structure
 
 A project script measures these nets on the routed design.
 
-Every clock pin of a register, an SRAM or a clock gate, and every pin of the test clock mux and the forwarded clock, is held to 150 ps of slew at the slow corner in every mode, with the metal fill in the extraction. Tree cells, gate outputs and pads whose loads read over 100 ps on placement estimates are sized or buffered after the tree is built. The SRAM read registers that take a delayed clock are grouped by place, at most 150 um across, each group behind its own buffer. The long trunk nets and some gated branches read up to 235 ps at the slow corner, because holding them to 150 ps raised the idle share of the standard-cell power over its 15% budget. The kit's input pad drives no faster than 186 ps at the slow corner at any load, so the net from a clock pad's output to the input of the buffer beside it is held instead to the pad cell's own output transition at the slow corner, read from its Liberty table at the net's load and the pad's input slew, plus 10 ps for the wire.
+Every clock pin of a register, an SRAM or a clock gate, and every pin of the clock networks, the test clock mux and the forwarded clock, is held to 150 ps of slew at the slow corner in every mode, with the metal fill in the extraction. The kit's input pad drives no faster than 186 ps at the slow corner at any load, so the net from a clock pad's output to the input of its feed cell is held instead to the pad cell's own output transition at the slow corner, read from its Liberty table at the net's load and the pad's input slew, plus 10 ps for the wire.
 
 Sizing
 ------

@@ -1,7 +1,8 @@
-# nets from the clock pads through buffers, inverters and the test clock mux to the clock pins of clock gates
+# ungated nets from the clock pads that drive buffers, inverters, the test clock mux or the clock pins of clock
+# gates: the always-on distribution but for its leaf nets to registers
 proc clock_trunk_nets {} {
     set block [ord::get_db_block]
-    set trunks {}
+    set trunks [dict create]
     foreach port {core_clk rx_clk tap_tck} {
         set start ""
         foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
@@ -10,40 +11,27 @@ proc clock_trunk_nets {} {
         }
         if {$start eq "" || $start eq "NULL"} { error "clock port $port reaches no pad" }
 
-        # the ungated network, with the nets that drive each one
         set reached [dict create]
-        set drivers [dict create [$start getName] {}]
-        set gated {}
         set queue [list $start]
         while {[llength $queue]} {
             set queue [lassign $queue net]
-            if {[dict exists $reached [$net getName]]} continue
-            dict set reached [$net getName] $net
+            if {$net eq "NULL" || [dict exists $reached [$net getName]]} continue
+            dict set reached [$net getName] 1
             foreach iterm [$net getITerms] {
                 if {![$iterm isInputSignal]} continue
                 set master [[$iterm getInst] getMaster]
                 if {[regexp {^sg13g2_s?lgcp_} [$master getName]]} {
-                    if {[[$iterm getMTerm] getName] eq "CLK"} { lappend gated [$net getName] }
+                    if {[[$iterm getMTerm] getName] eq "CLK"} { dict set trunks [$net getName] $net }
                     continue
                 }
                 if {[$master isBlock] || [$master isSequential]} continue
+                if {[string match sg13g2_IOPad* [$master getName]]} continue
                 if {[regexp {^sg13g2_mux2_} [$master getName]] && [[$iterm getMTerm] getName] ni {A0 A1}} continue
+                dict set trunks [$net getName] $net
                 foreach output [[$iterm getInst] getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        dict lappend drivers [[$output getNet] getName] [$net getName]
-                        lappend queue [$output getNet]
-                    }
+                    if {[$output isOutputSignal]} { lappend queue [$output getNet] }
                 }
             }
-        }
-
-        # back from the clock gates to the pad
-        set queue $gated
-        while {[llength $queue]} {
-            set queue [lassign $queue name]
-            if {[dict exists $trunks $name]} continue
-            dict set trunks $name [dict get $reached $name]
-            lappend queue {*}[dict get $drivers $name]
         }
     }
     return [dict values $trunks]

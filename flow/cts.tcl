@@ -5,18 +5,57 @@ source $::env(ROOT)/flow/modes.tcl
 estimate_parasitics -placement
 
 # clock slew aim
-# the tree builder keeps its own leaf slew, and tree cells, gate outputs and pads over 100 ps on placement estimates
-# are sized or buffered after it. Holding every pin to 150 ps at the slow corner needed a clock path limit of 100 ps
-# on the tree builder and half the aim on the trunks, which took the idle share of the standard-cell power to 15.77%
-# (15% allowed), so the routed trunks stay over it
+# every clock pin is held to 150 ps at the slow corner with the fill, and the trees aim at 100 ps on placement
+# estimates to leave room for the routes and the fill
 set clock_slew_aim 0.10
 
-# clock trees
-# the kit's fanout limit of 8 binds the clock cells too, so clusters hold eight sinks at most. The trees get no rule
-# of their own here, because the double-width rule goes on the ungated nets alone below
-# long hops between tree cells keep the ungated trunk short: at 150 um the tree took 5,709 cells and 3.6 ns of latency,
-# most of it in delay chains ahead of the clock gates, which run in idle; at 800 um it took 2,989 and 2.5 ns
-clock_tree_synthesis -sink_clustering_size 8 -distance_between_buffers 800 -max_skew 0.3 -apply_ndr none
+# always-on distribution
+# the clock pads' nets reach the clock gates, the test clock mux and the registers that no gate covers through cells
+# placed by rule, and the tree builder works behind the gates and those registers' leaf cells alone
+source $::env(ROOT)/flow/clock_distribution.tcl
+set block [ord::get_db_block]
+set tree_roots {}
+
+set core_pad [clock_pad core_clk]
+set core_output [$core_pad findITerm p2c]
+lappend tree_roots {*}[build_distribution [$core_output getNet] [iterm_xy $core_output] core_clock]
+
+set rx_pad [clock_pad rx_clk]
+set rx_output [$rx_pad findITerm p2c]
+set rx_mux ""
+foreach iterm [[$rx_output getNet] getITerms] {
+    if {[regexp {^sg13g2_mux2_} [[[$iterm getInst] getMaster] getName]]} { set rx_mux [$iterm getInst] }
+}
+if {$rx_mux eq ""} { error "rx_clk reaches no clock mux" }
+distribution_buffer [list [$rx_mux findITerm A0]] [iterm_xy $rx_output] rx_clock_pad_feed
+distribution_hops [$rx_mux findITerm A0] [iterm_xy $rx_output] rx_clock_pad_hop
+lappend tree_roots {*}[build_distribution [[$rx_mux findITerm X] getNet] [iterm_xy [$rx_mux findITerm X]] rx_clock]
+
+set tck_pad [clock_pad tap_tck]
+set tck_output [$tck_pad findITerm p2c]
+lappend tree_roots {*}[build_distribution [$tck_output getNet] [iterm_xy $tck_output] test_clock]
+
+foreach inst [$block getInsts] {
+    if {[regexp {^sg13g2_s?lgcp_} [[$inst getMaster] getName]]} { lappend tree_roots [[$inst findITerm GCLK] getNet] }
+}
+foreach inst $distribution_cells {
+    $inst setDoNotTouch 1
+}
+detailed_placement
+puts "clock distribution: [llength $distribution_cells] cells, [llength $tree_roots] nets for the tree builder"
+
+# clock trees behind the gates and the leaf cells
+# the kit's fanout limit of 8 binds the clock cells too, so clusters hold eight sinks at most. The tree builder holds
+# the nets it builds to the clock slew aim through a clock path limit of this stage alone. It builds nothing that runs
+# in idle but behind the leaf cells, whose groups are small, so the limit costs workload power alone. At 400 um
+# between buffers the lanes' trees took nine levels and lost 0.3 ns of setup to the derates, so they stay at 800 um
+foreach mode {func shift bist} {
+    set_mode $mode
+    set_max_transition -clock_path $clock_slew_aim [all_clocks]
+}
+set_mode func
+clock_tree_synthesis -clk_nets [lmap net $tree_roots { $net getName }] -sink_clustering_size 8 \
+    -distance_between_buffers 800 -max_skew 0.3 -apply_ndr none
 
 # constraints again behind the tree, with propagated clocks in every mode
 foreach mode {func shift bist} {
@@ -26,9 +65,8 @@ foreach mode {func shift bist} {
 }
 set_mode func
 
-# clock gates at the far ends of long tree wires
-# the tree builder bounds slew at register pins alone, while sign-off holds every clock pin to 150 ps at the typical
-# corner, so a gate whose clock pin reads over 120 ps at the slow corner gets a buffer of its own beside it
+# clock gates at the far ends of long wires
+# a gate whose clock pin reads over 120 ps at the slow corner gets a buffer of its own beside it
 estimate_parasitics -placement
 set gate_feeds {}
 foreach pin [get_pins -hierarchical */CLK] {
@@ -44,57 +82,88 @@ foreach pin [get_pins -hierarchical */CLK] {
 }
 puts "clock gate feeds: [llength $gate_feeds] buffers"
 
-# clock nets over the aim
-# the tree builder holds its leaves to the aim, but not every inner net, the outputs of the clock gates, which have one
-# small size alone, nor the pads, whose tree cell stood 173 um from the tap_tck pad at 508 ps. A tree cell whose loads
-# are over the aim is sized up, and a gate or pad gets a buffer beside its output. The pads' own output slew follows
-# the driving cell that the constraints put on their inputs and is not counted. A pad's buffer keeps its size, since
-# a larger one loads the pad more (the tap_tck pad's nearest row lies 170 um away, past an SRAM)
+# nets behind the gates round an SRAM
+# the tree builder does not see the SRAMs that its nets must run round, so loads that lie across one and more than
+# one hop from their driver along the route get a cell beside them and repeaters on the way. Only these nets are
+# split, since a repeater makes its branch later than the rest of its tree: splitting every net over one hop put 13
+# repeaters into the lanes' trees and took 0.4 ns from their setup
 source $::env(ROOT)/flow/clock_trunks.tcl
+set distributed [dict create]
+foreach inst $distribution_cells { dict set distributed [$inst getName] 1 }
+set long_nets 0
+lassign [clock_network] clock_nets
+foreach net $clock_nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [dict exists $distributed [[$driver getInst] getName]]} continue
+    if {[string match sg13g2_IOPad* [[[$driver getInst] getMaster] getName]]} continue
+    set from [iterm_xy $driver]
+    set far {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set point [iterm_xy $iterm]
+        if {[llength [route_points $from $point]] > 2 && [route_length $from $point] > $distribution_hop} {
+            lappend far [list $iterm {*}$point]
+        }
+    }
+    if {![llength $far]} continue
+    set cell [distribution_buffer [lmap tap $far { lindex $tap 0 }] [centroid [tap_points $far]] clock_tree_hop]
+    distribution_hops [$cell findITerm A] $from clock_tree_hop
+    incr long_nets
+}
+puts "clock nets round an SRAM behind the gates and leaf cells: $long_nets"
+
+# clock nets over the aim
+# the tree builder holds its leaves to the aim, but not every inner net behind the gates, nor the outputs of the
+# gates, which have one small size alone. A tree cell whose loads are over the aim is sized up, and a gate gets a
+# buffer beside its output. The distribution's cells keep the sizes that its rules gave them
 set sizes {1 2 4 8 16}
+set distributed [dict create]
+foreach inst $distribution_cells { dict set distributed [$inst getName] 1 }
 set gate_drains {}
-set pad_feeds {}
 for {set round 0} {$round < 4} {incr round} {
     estimate_parasitics -placement
     set sized 0
     set drained 0
     lassign [clock_network] clock_nets
     foreach net $clock_nets {
-        set aim $clock_slew_aim
         set driver ""
         set worst 0
         foreach iterm [$net getITerms] {
             set pin [get_pins -quiet [string map {\\ {}} [$iterm getName]]]
             if {$pin eq ""} continue
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-                if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} continue
-            }
+            if {[$iterm isOutputSignal]} { set driver $iterm }
             set slew [get_property $pin slew_max]
             if {[string is double -strict $slew] && $slew > $worst} { set worst $slew }
         }
-        if {$driver eq "" || $worst <= $aim} continue
+        if {$driver eq "" || $worst <= $clock_slew_aim} continue
         set inst [$driver getInst]
         set master [[$inst getMaster] getName]
-        set pad [string match sg13g2_IOPad* $master]
-        if {[regexp {^sg13g2_s?lgcp_} $master] || ($pad && ![dict exists $pad_feeds [$inst getName]])} {
+        if {[dict exists $distributed [$inst getName]] || [string match sg13g2_IOPad* $master]} continue
+        if {[regexp {^sg13g2_s?lgcp_} $master]} {
             lassign [$driver getAvgXY] found x y
-            set name [expr {$pad ? "clock_pad_feed" : "clock_gate_drain"}]
-            set buffer [insert_buffer -buffer_cell [expr {$pad ? "sg13g2_buf_8" : "sg13g2_buf_4"}] -net [$net getName] \
-                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name $name]
-            if {$pad} { dict set pad_feeds [$inst getName] $buffer } else { lappend gate_drains $buffer }
+            lappend gate_drains [insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clock_gate_drain \
+                -net_name clock_gate_drain]
             incr drained
-        } elseif {[regexp {^sg13g2_(buf|inv)_(\d+)$} $master -> kind size] && $size < 16
-            && ![string match clock_pad_feed* [$inst getName]]} {
+        } elseif {[regexp {^sg13g2_(buf|inv)_(\d+)$} $master -> kind size] && $size < 16} {
             set larger sg13g2_${kind}_[lindex $sizes [expr {[lsearch $sizes $size] + 1}]]
             replace_cell [get_cells [string map {\\ {}} [$inst getName]]] $larger
             incr sized
         }
     }
-    puts "clock slew round $round: $sized cells sized up, $drained gate or pad outputs buffered"
+    puts "clock slew round $round: $sized cells sized up, $drained gate outputs buffered"
     if {!$sized && !$drained} break
 }
-puts "clock gate drains: [llength $gate_drains] buffers, clock pad feeds: [dict size $pad_feeds] buffers"
+puts "clock gate drains: [llength $gate_drains] buffers"
+
+# latency of the output bus's registers and of the ungated registers
+estimate_parasitics -placement
+dict for {name gates} $distribution_gates {
+    balance_port_gates $gates
+}
+foreach name [dict keys $distribution_ungated] {
+    balance_ungated $name
+}
 
 # forwarded clock
 # the tx_clk divider's buffer drives the output pad across the core, and the wire's own resistance held the pad input

@@ -72,8 +72,8 @@ if {$setup < 0.05 || $hold < 0 || $electrical > 0 || $markers > 0 || [llength $l
 
     # tdo clock branch
     # tap_tdo launches on the falling edge of tap_tck into a 40 ns budget, of which the slow pads take some 8 ns, so
-    # its register takes the clock from the root of the tap_tck tree instead of a leaf balanced with the other TAP
-    # registers. Its data comes from them half a period earlier
+    # its register takes the clock from the root of the tap_tck tree, behind the pad's feed cell, instead of a leaf
+    # balanced with the other TAP registers. Its data comes from them half a period earlier
     proc pad_iterm {port pin} {
         foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
             if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
@@ -97,6 +97,13 @@ if {$setup < 0.05 || $hold < 0 || $electrical > 0 || $markers > 0 || [llength $l
         set clock_net [[$register findITerm CLK] getNet]
         set clock_driver [lindex [lmap iterm [$clock_net getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }] 0]
         set root [[pad_iterm tap_tck p2c] getNet]
+
+        # the pad drives its feed cell alone, so the branch starts behind it
+        foreach iterm [$root getITerms] {
+            if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+                set root [[[$iterm getInst] findITerm X] getNet]
+            }
+        }
         if {[string match sg13g2_inv_* [[[$clock_driver getInst] getMaster] getName]]} {
             set input [[$clock_driver getInst] findITerm A]
             set leaf [$input getNet]

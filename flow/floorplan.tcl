@@ -54,16 +54,18 @@ proc pad_of {name} {
 # slots run west to east on the north and south edges and south to north on the west and east edges. The input bus
 # runs from the middle of the south edge round the south-west corner to the middle of the north edge, so rx_data[7:0]
 # (the scan inputs) sit beside the test pins and rx_ctrl beside the strips' gap. core_clk lies on the centre line with
-# the gap, and tx_clk in the middle of its bus
+# the gap, and tx_clk in the middle of its bus. The three clock inputs take the only slots of the south edge that face
+# rows rather than an SRAM, so that each pad's feed cell stands beside its output (tap_tck's net read 407 ps at the
+# slow corner with its feed cell 170 um away past spy SRAM 3); test_mode, which is static, takes tap_tck's old slot
 set pad_pitch 80.0
 set first_slot [expr {$seal_ring_offset + $bond_pad + 180.0}]
 set sides {
     IO_SOUTH {
         rx_data[8] rx_data[7] rx_data[6] rx_data[5] rx_data[4] rx_data[3] rx_data[2] rx_data[1] rx_data[0]
         u_pad_vdd_south_0 u_pad_vss_south_0
-        test_mode core_clk rx_clk rst_n scan_en
+        tap_tck core_clk rx_clk rst_n scan_en
         u_pad_iovdd_south u_pad_iovss_south
-        tap_trst_n tap_tck tap_tms tap_tdi tap_tdo
+        tap_trst_n test_mode tap_tms tap_tdi tap_tdo
         u_pad_vdd_south_1 u_pad_vss_south_1
     }
     IO_WEST {

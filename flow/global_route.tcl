@@ -45,6 +45,7 @@ check_antennas
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+report_clock_pin_slew 0.15 {func_slow shift_slow bist_slow} 20
 
 write_db $::env(FLOW_DIR)/5_1_global_route.odb
 write_def $::env(FLOW_DIR)/5_1_global_route.def
