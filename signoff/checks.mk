@@ -32,6 +32,12 @@ check_floorplan: $(ROUTED_DEF)
 	$(call own_check,ROOT=$(ROOT) PLACED_DEF=$(PLACED_DEF) ROUTED_DEF=$(ROUTED_DEF) SCAN_CHAINS=$(SCAN_CHAINS) \
 		CHAIN_FILE=$(CHAIN_FILE),signoff/checks/floorplan.tcl,floorplan)
 
+# continuous integration holds the placed design to the floorplan targets, utilization included
+.PHONY: check_floorplan_placed
+check_floorplan_placed: $(PLACED_DEF)
+	$(call own_check,ROOT=$(ROOT) PLACED_DEF=$(PLACED_DEF) ROUTED_DEF=$(PLACED_DEF) SCAN_CHAINS=$(SCAN_CHAINS) \
+		CHAIN_FILE=$(CHAIN_FILE),signoff/checks/floorplan.tcl,floorplan_placed)
+
 check_trunk_width:
 	$(call own_check,ROOT=$(ROOT) ROUTED_DEF=$(ROUTED_DEF) TAPER_LIMIT_UM=$(TAPER_LIMIT_UM),signoff/checks/trunk_width.tcl,trunk_width)
 

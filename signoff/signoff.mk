@@ -5,7 +5,7 @@ SIGNOFF_RUNS := build/signoff
 
 # every landing: function checks, the flow through detailed routing, early constraints, the floorplan targets and the
 # clock gate proofs
-ci: ci-function ci-flow ci-early check_floorplan formal
+ci: ci-function ci-flow ci-early check_floorplan_placed formal
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_RUNS)/function

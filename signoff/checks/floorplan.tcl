@@ -37,9 +37,9 @@ item die {
         [format "square, at most 7.000 mm2; %.2f x %.2f um" $width $height]
 }
 
-# utilization of the final layout
+# utilization of the final layout, or of the placed design where continuous integration names it instead
 # Every standard cell counts but fill and decap (class CORE SPACER), so spare, tree, hold and antenna cells are in, and
-# the core is the rows' extent less the SRAMs. The final DEF goes into a database of its own, because the other items
+# the core is the rows' extent less the SRAMs. The layout goes into a database of its own, because the other items
 # read the placed design.
 item utilization {
     set final_def $::env(ROUTED_DEF)
@@ -80,7 +80,7 @@ item utilization {
         [dict get $counts left]]
     set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
     verdict utilization [expr {$utilization >= 55.0 && $utilization <= 63.0}] [format %.1f $utilization] % \
-        [format "55.0 to 63.0, target 62; cells %.4f mm2 of the final layout, core %.4f mm2, SRAMs %.4f mm2" \
+        [format "55.0 to 63.0, target 62; cells %.4f mm2 of [file tail $final_def], core %.4f mm2, SRAMs %.4f mm2" \
             [expr {$cell_area / 1e6}] [expr {$core_area / 1e6}] [expr {$macro_area / 1e6}]]
 }
 
