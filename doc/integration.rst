@@ -637,14 +637,11 @@ The items below are known and not mended in this release. None of them fails a c
      - an estimate from the Liberty models, which weight an access by independent enable duties. Counting every enabled cycle as an access gives at most 1.84 mW instead of 0.06 mW at the peak
      - allow 2 mW more core power at the peak
    * - Flop internal power
-     - OpenROAD and sign-off count each flop's unconditional internal power groups at full duty, the layout tool only outside the conditional ones. By the layout tool's figure the idle share is higher than the 14.45% of the release 1.2 layout (14.60% against 13.35% at release 1.0)
+     - OpenROAD and sign-off count each flop's unconditional internal power groups at full duty, the layout tool only outside the conditional ones. By the layout tool's figure the idle share is higher than the one given (14.60% against 13.35% at release 1.0; 11.31% at release 1.3 by OpenROAD's)
      - none; both lie within the 15% budget
    * - Metal fill and extraction
-     - the views' parasitics and sign-off's extraction hold no fill. Extracted as grounded metal, the fill (0.42 um from drawn metal on Metal1 to Metal3, 1.0 um on Metal4 and Metal5) takes the slow-corner setup slack from +0.250 to +0.240 ns and the register clock pin slew at the typical corner from 65.0 to 67.6 ps. Floating fill and crosstalk were not analysed
+     - the views' parasitics and sign-off's extraction hold no fill. Extracted as grounded metal, the fill (0.42 um from drawn metal on Metal1 to Metal3, 1.0 um on Metal4 and Metal5) takes the slow-corner setup slack from +0.132 to +0.061 ns and the register clock pin slew at the typical corner from 60.6 to 64.2 ps at release 1.3. Floating fill and crosstalk were not analysed
      - keep 0.05 ns of the setup slack at the slow corner for the fill
-   * - Clock slew at the slow corner
-     - every clock pin of a register, SRAM or clock gate is within 150 ps at the slow corner, but 116 inner pins of the trunks and gated branches read up to 235 ps, since holding them took the idle share over its budget. The ``tap_tck`` pad faces spy SRAM 3, 170 um from the nearest row, and its output reads 407 ps, over the 375 ps that the pad cell's own table and the 10 ps wire allowance give at its 127 fF. The ``core_clk`` and ``rx_clk`` pads read 186 and 185 ps against 197 and 196 ps
-     - none; sign-off's clock-pin slew (typical corner) and every timing check pass
    * - DRC deck
      - the kit's extra rules were not run, as at every release of over 10,000 cells
      - none
