@@ -276,3 +276,23 @@ One row for each run that decided something. WNS and TNS are setup at the slow c
      - 0
      - 61.3%
      - Release 1.2; SIGNOFF PASS, 30 checks passed; every own check passes but the clock slew report
+   * - clock distribution by rule, structures A and B
+     - 8
+     - tree stage on placement estimates, global route; complete builds of B with the fill, clock slew and idle power
+     - -0.30 to -0.06 at the global route
+     - not read
+     - not read
+     - not read
+     - 0 on the complete builds
+     - not read
+     - Always-on clock distribution; idle share 11.32% and 11.31%, 4 and 0 clock pins over 150 ps at the slow corner
+   * - recorded sign-off of 1.3
+     - 8
+     - always-on distribution by rule, clock pads facing rows; sign-off, every group, recorded; own checks with fill timing and clock slew
+     - +0.132
+     - 0
+     - +0.075
+     - not read
+     - 0
+     - 64.2%
+     - runs/signoff.csv; SIGNOFF PASS, 29 checks passed; every own check passes but floorplan.utilization (64.2%, 63% allowed); idle share 11.31%; clock slew passes
