@@ -175,6 +175,13 @@ share less, so the derates act on more of them. The lanes' multiply and address 
 setup margin, and the tower grid's copies from the fill registers to the compute bank, the scan links between
 branches and the SRAM inputs take the hold cells.
 
+Sign-off's port register skew rose for the same cause: the receive bus's 51 capture registers, which sit beside their
+pads round the south-west corner, spread by 0.480 ns at the slow corner (0.5 ns allowed, 0.203 ns at release 1.2), and
+the output bus's 15 port registers by 0.196 ns (0.021 ns). With the fill in the extraction the slow-corner setup slack
+is +0.061 ns (bar +0.05 ns), and the register clock pin slew 64.2 ps at the typical corner (60.6 ps without). The flow's
+own timing, with the kit's newer cell views, read -0.01 ns on the same layout, which failed the flow check of
+continuous integration; that check now times with the platform's views, as sign-off does.
+
 .. list-table:: Hold and input delay cells of the final layout by the pins they feed (``make handoff``, hold_classes.rpt)
    :header-rows: 1
 
@@ -206,7 +213,12 @@ branches and the SRAM inputs take the hold cells.
 The layout holds 108,869 standard cells in 1.7987 mm2, 64.2% of the core less the SRAMs (flow report of the final
 ECO round), against 104,602 cells and 61.3% at release 1.2. Of the 0.079 mm2 more, the hold cells take 0.046 and the
 tree builder's cells behind the gates under the 100 ps limit 0.040; the distribution's own 158 cells take 0.003. This is
-over the 62% that the specification planned at RTL freeze. The die is pad-limited and its area is unchanged.
+over the 62% that the specification planned at RTL freeze and the 63% that the own check ``floorplan.utilization``
+allows, so that check fails on the final layout (the placed design reads 56.9%). The die is pad-limited and its area is
+unchanged. Two causes can be worked on without touching the always-on part: scan chains stitched within each gate's
+registers would take the links between gated branches, which carry 3,812 of the hold cells, and tree cells behind the
+gates built without the clock path limit, with repeaters where their routes run long, would give back most of the
+0.040 mm2.
 
 Not run or not checked
 ----------------------
