@@ -215,10 +215,10 @@ ECO round), against 104,602 cells and 61.3% at release 1.2. Of the 0.079 mm2 mor
 tree builder's cells behind the gates under the 100 ps limit 0.040; the distribution's own 158 cells take 0.003. This is
 over the 62% that the specification planned at RTL freeze and the 63% that the own check ``floorplan.utilization``
 allows, so that check fails on the final layout (the placed design reads 56.9%). The die is pad-limited and its area is
-unchanged. Two causes can be worked on without touching the always-on part: scan chains stitched within each gate's
-registers would take the links between gated branches, which carry 3,812 of the hold cells, and tree cells behind the
-gates built without the clock path limit, with repeaters where their routes run long, would give back most of the
-0.040 mm2.
+unchanged. Two causes can be worked on without touching the always-on part, neither tried here. The 3,812 scan shift hold
+cells (2,223 at release 1.2) sit on links of chains that are stitched by place across gated branches, so stitching
+each gate's registers together would leave fewer links between branches. Tree cells behind the gates built without the
+clock path limit, with repeaters where their routes run long, would take back part of the 0.040 mm2.
 
 Not run or not checked
 ----------------------
