@@ -296,3 +296,13 @@ One row for each run that decided something. WNS and TNS are setup at the slow c
      - 0
      - 64.2%
      - runs/signoff.csv; SIGNOFF PASS, 29 checks passed; every own check passes but floorplan.utilization (64.2%, 63% allowed); idle share 11.31%; clock slew passes
+   * - release 1.3
+     - 8
+     - clean clone of f7071d6 brought to a299143, sign-off with --release, own checks with fill timing and clock slew, views with the spare report and hold cell classes, reports, timing simulations, front-end hash
+     - +0.132
+     - 0
+     - +0.075
+     - not read
+     - 0
+     - 64.2%
+     - Release 1.3; SIGNOFF PASS, 30 checks passed; every own check passes but floorplan.utilization

@@ -6,7 +6,7 @@ Rosetown-TCAL is the tau energy calibrator and sorter chip of a Level-1 calorime
 
 ## Release 1.3
 
-Release 1.3 is the layout of commit `a299143`, whose layout inputs last changed at `f7071d6`. It replaces release 1.2 as the base on which the next functional fix will be made in the metal layers alone. A clean clone of `f7071d6`, brought to `a299143` (which adds the sign-off record and documents alone), with the locked limits beside it, rebuilt the recorded layout bit for bit (every database and the final DEF; the stream differs only in its header dates), and `make handoff` (with the spare report, the hold cell classes and the model comparison, 1,293 figures within the bar), `make capture_report`, `make timing_sims`, `make power_reports` and `make front_end_hash` passed on that build. Its release run, `make signoff SIGNOFF_ARGS=--release`, had not ended when this README was written. The recorded sign-off of the same layout ended in **SIGNOFF PASS** (29 checks passed; frozen, rebuilt, levels, faults and record do not apply), and every own check of its `make signoff` passed, the slow-corner clock slew report included, but `floorplan.utilization`, which reads 64.2% against the 63% it allows (see Status). `signoff/pending` is empty. The SHA-256 of the stream's front-end layers, which a fix in metal must reproduce, is 308c88b259a6967cd052da05f70f7fd3fb4306a376b4d54cb542e3574e50010b (`make front_end_hash`). The runs are recorded in the run records Always-on clock distribution and Release 1.3.
+Release 1.3 is the layout of commit `a299143`, whose layout inputs last changed at `f7071d6`. It replaces release 1.2 as the base on which the next functional fix will be made in the metal layers alone. A clean clone of `f7071d6`, brought to `a299143` (which adds the sign-off record and documents alone), with the locked limits beside it, rebuilt the recorded layout bit for bit (every database and the final DEF; the stream differs only in its header dates), and `make handoff` (with the spare report, the hold cell classes and the model comparison, 1,293 figures within the bar), `make capture_report`, `make timing_sims`, `make power_reports` and `make front_end_hash` passed on that build. Its `make signoff SIGNOFF_ARGS=--release` ended in **SIGNOFF PASS** (30 checks passed, lock and record included; frozen, rebuilt, levels and faults do not apply), with every figure equal to the recorded sign-off's (`runs/signoff.csv`) but the simulator's run time. The recorded sign-off of the same layout ended in **SIGNOFF PASS** (29 checks passed; frozen, rebuilt, levels, faults and record do not apply), and every own check of its `make signoff` passed, the slow-corner clock slew report included, but `floorplan.utilization`, which reads 64.2% against the 63% it allows (see Status). `signoff/pending` is empty. The SHA-256 of the stream's front-end layers, which a fix in metal must reproduce, is 308c88b259a6967cd052da05f70f7fd3fb4306a376b4d54cb542e3574e50010b (`make front_end_hash`). The runs are recorded in the run records Always-on clock distribution and Release 1.3.
 
 Release 1.3 differs from release 1.2 in its clock distribution. The always-on part, from each clock pad to the clock gates, the test clock mux and the registers that no gate covers, is now laid out by rule in the tree stage before the tree builder runs: a feed cell beside each pad, sets of taps halved by place until one cell drives each, the gates gathered beside it, repeaters every 600 um along routes taken round the SRAMs, and cells sized from the routed and filled RC of release 1.2's trunks and the slow Liberty tables (*Rosetown-TCAL specification*, Clock structure). The ungated registers hang on a second tree delayed to the gated registers' median latency, and the tree builder works behind the gates alone. Every clock pin is within 150 ps at the slow corner with the fill, and the idle share of the standard-cell power fell from 14.45% to 11.31%, where release 1.2's trunk alone took 2.24 mW in idle (run record Idle power by part on the release 1.2 layout). The `tap_tck` pad moved to south slot 11, beside `core_clk`, so every clock pad faces rows; `test_mode` took its slot 19. The spare cells are as planned at release 1.2, and the spare check now compares the layout with the committed plan of release 1.2 (`flow/spares_plan.csv`) as well as with its own build's. The price is in hold cells and area: the gated branches are no longer padded against each other through an always-on trunk, so the layout carries 9,288 hold and input delay cells against 5,511, at 64.2% utilization against 61.3%, and the setup margin at the slow corner is +0.132 ns against 0.250 ns.
 
@@ -17,11 +17,11 @@ Release 1.3 differs from release 1.2 in its clock distribution. The always-on pa
 | 1.0 | `f829f81` | 2026-12-26 | SIGNOFF PASS, 30 checks, release run from a clean clone | Release 1.0 |
 | 1.1 | `974fcc7` | 2026-12-26 | SIGNOFF PASS, 30 checks, release run from a clean clone | Release 1.1 |
 | 1.2 | `6845561` | 2026-12-27 | SIGNOFF PASS, 30 checks, release run from a clean clone; own clock slew report fails (listed) | Release 1.2 |
-| 1.3 | `a299143` | 2026-12-27 | SIGNOFF PASS, 29 checks, recorded sign-off; release run from a clean clone not yet ended; own check `floorplan.utilization` fails (listed) | Release 1.3 |
+| 1.3 | `a299143` | 2026-12-27 | SIGNOFF PASS, 30 checks, release run from a clean clone; own check `floorplan.utilization` fails (listed) | Release 1.3 |
 
 ## Targets and results
 
-Figures come from the recorded sign-off of commit `a299143` and from the targets named in the last column, on its build and on the clean clone's bit-identical one; the runs are recorded in `runs/`.
+Figures come from the release run of commit `a299143` above and from the targets named in the last column, all on the release build, whose figures equal the recorded sign-off's; the runs are recorded in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -58,7 +58,7 @@ Figures come from the recorded sign-off of commit `a299143` and from the targets
 
 ## Status
 
-Closed: release 1.3 is signed off by its recorded sign-off (above). The always-on clock distribution is laid out by rule from the pads, the gates and the ungated registers, with every clock pin within 150 ps at the slow corner with the fill and the idle share at 11.31% (run record Always-on clock distribution), after the idle power was broken down by part on release 1.2 (run record Idle power by part on the release 1.2 layout). Every clock pad faces rows, and `make clock_slew` judges each pad's own net against its pad cell's table, failing on its kept bad case (`make clock_slew_pad_test`). The spare check compares the layout with the committed plan of release 1.2 as well as its own build's, failing on the kept bad plans (`make check_spares_test`). The own check `floorplan.utilization` reads the final layout's cells, where it read the placed design (56.9% against the 61.3% of the release 1.2 layout report). Scan capture is timed in `shift`, the timing with the metal fill passes, and the timing models are compared with flat timing in all three modes. The integration notes give the views, pad order, supplies, clocks, reset order, test procedures, the use of the spare cells and the known misses.
+Closed: release 1.3 is signed off by its release run (above). The always-on clock distribution is laid out by rule from the pads, the gates and the ungated registers, with every clock pin within 150 ps at the slow corner with the fill and the idle share at 11.31% (run record Always-on clock distribution), after the idle power was broken down by part on release 1.2 (run record Idle power by part on the release 1.2 layout). Every clock pad faces rows, and `make clock_slew` judges each pad's own net against its pad cell's table, failing on its kept bad case (`make clock_slew_pad_test`). The spare check compares the layout with the committed plan of release 1.2 as well as its own build's, failing on the kept bad plans (`make check_spares_test`). The own check `floorplan.utilization` reads the final layout's cells, where it read the placed design (56.9% against the 61.3% of the release 1.2 layout report). Scan capture is timed in `shift`, the timing with the metal fill passes, and the timing models are compared with flat timing in all three modes. The integration notes give the views, pad order, supplies, clocks, reset order, test procedures, the use of the spare cells and the known misses.
 
 Open (those that touch integration are also listed in the integration notes as known misses):
 
