@@ -5,10 +5,7 @@
 EQ_DIR = $(realpath $(FLOW_DIR))/eqcheck
 EQ_NETLIST ?= $(FLOW_DIR)/6_eco.v
 EQ_LIBS = $(foreach lib,$(EQ_LIBERTY),--lib $(lib))
-EQ_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
-	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib \
-	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+EQ_LIBERTY = $(VIEWS_SLOW)
 
 # two jobs: scan held off with the scan outputs (the tx_data bus) taken out of both designs, and the functional
 # mode with every port compared

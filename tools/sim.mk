@@ -130,7 +130,7 @@ scan_timing: $(SIM_DIR)/final.v $(TIMING_CORNERS:%=$(SDF_DIR)/rosetown_%_shift.s
 	@rm -rf $(SIM_DIR)/scan_timing
 	@mkdir -p $(SIM_DIR)/scan_timing
 	@tclsh signoff/checks/scan_lengths.tcl $(SIM_SCAN_CHAINS) > $(SIM_DIR)/scan_timing/lengths.f || true
-	@NETLIST=$(SIM_DIR)/final.v CHAINS=$(SIM_SCAN_CHAINS) $(PIN) sta -no_init -exit \
+	@NETLIST=$(SIM_DIR)/final.v CHAINS=$(SIM_SCAN_CHAINS) ROOT=$(ROOT) $(PIN) sta -no_init -exit \
 		signoff/checks/sram_captures.tcl > $(SIM_DIR)/scan_timing/sram_captures.txt 2>&1 || true
 	@$(call gate_sim,$(SIM_DIR)/final.v $(SCAN_CAPTURE_BENCH),$(SIM_DIR)/scan_timing/zero.log)
 	@$(foreach corner,$(TIMING_CORNERS),$(call timing_sim,$(SIM_DIR)/final.v $(SCAN_CAPTURE_BENCH),$(corner),\

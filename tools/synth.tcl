@@ -2,11 +2,13 @@ set root $env(ROOT)
 set out $env(SYNTH_DIR)
 set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
 
-# libraries, macros last
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+# libraries: the slow corner of the one set of views (flow/views.mk), macros last
+if {![info exists env(VIEWS_SLOW)] || [llength $env(VIEWS_SLOW)] != 4} {
+    error "VIEWS_SLOW is not set: run through make, which takes the views from flow/views.mk"
+}
+foreach library $env(VIEWS_SLOW) {
+    read_liberty $library
+}
 
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
