@@ -12,6 +12,8 @@ include tools/tools.mk
 
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
+include flow/views.mk
+LIBRARY_FILES := flow/libraries.tcl $(VIEW_FILES)
 
 .PHONY: synth synth_counts floorplan place cts global_route route eco gds density_deck equivalence ci-flow FORCE
 FORCE:
@@ -26,7 +28,7 @@ endef
 # synthesis
 synth: $(FLOW_DIR)/synth.v
 
-$(FLOW_DIR)/synth.hash: FORCE $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk
+$(FLOW_DIR)/synth.hash: FORCE $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk $(VIEW_FILES)
 	$(call content_hash,$(NUM_LANES) $(SYNTH_VERSION))
 
 $(FLOW_DIR)/synth.v: $(FLOW_DIR)/synth.hash
@@ -34,7 +36,7 @@ $(FLOW_DIR)/synth.v: $(FLOW_DIR)/synth.hash
 
 synth_counts: $(FLOW_DIR)/counts/cells.txt
 
-$(FLOW_DIR)/counts/synth.hash: FORCE $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk
+$(FLOW_DIR)/counts/synth.hash: FORCE $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk $(VIEW_FILES)
 	$(call content_hash,$(NUM_LANES) $(UNITS) $(SYNTH_VERSION))
 
 $(FLOW_DIR)/counts/cells.txt: $(FLOW_DIR)/counts/synth.hash
@@ -43,25 +45,25 @@ $(FLOW_DIR)/counts/cells.txt: $(FLOW_DIR)/counts/synth.hash
 # floorplan, scan flops, power grid and spare cells
 floorplan: $(FLOW_DIR)/2_4_spares.odb
 
-$(FLOW_DIR)/2_1_floorplan.hash: FORCE $(FLOW_DIR)/synth.v flow/floorplan.tcl flow/libraries.tcl constraints/func.sdc
+$(FLOW_DIR)/2_1_floorplan.hash: FORCE $(FLOW_DIR)/synth.v flow/floorplan.tcl $(LIBRARY_FILES) constraints/func.sdc
 	$(call content_hash,$(LAYOUT_VERSION))
 
 $(FLOW_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/2_1_floorplan.hash
 	$(call layout,flow/floorplan.tcl,$(FLOW_DIR)/2_1_floorplan.log)
 
-$(FLOW_DIR)/2_2_scan.hash: FORCE $(FLOW_DIR)/2_1_floorplan.odb flow/scan_swap.tcl flow/libraries.tcl
+$(FLOW_DIR)/2_2_scan.hash: FORCE $(FLOW_DIR)/2_1_floorplan.odb flow/scan_swap.tcl $(LIBRARY_FILES)
 	$(call content_hash,$(LAYOUT_VERSION))
 
 $(FLOW_DIR)/2_2_scan.odb: $(FLOW_DIR)/2_2_scan.hash
 	$(call layout,flow/scan_swap.tcl,$(FLOW_DIR)/2_2_scan.log)
 
-$(FLOW_DIR)/2_3_pdn.hash: FORCE $(FLOW_DIR)/2_2_scan.odb flow/pdn.tcl flow/libraries.tcl
+$(FLOW_DIR)/2_3_pdn.hash: FORCE $(FLOW_DIR)/2_2_scan.odb flow/pdn.tcl $(LIBRARY_FILES)
 	$(call content_hash,$(LAYOUT_VERSION))
 
 $(FLOW_DIR)/2_3_pdn.odb: $(FLOW_DIR)/2_3_pdn.hash
 	$(call layout,flow/pdn.tcl,$(FLOW_DIR)/2_3_pdn.log)
 
-$(FLOW_DIR)/2_4_spares.hash: FORCE $(FLOW_DIR)/2_3_pdn.odb flow/spares.tcl flow/libraries.tcl
+$(FLOW_DIR)/2_4_spares.hash: FORCE $(FLOW_DIR)/2_3_pdn.odb flow/spares.tcl $(LIBRARY_FILES)
 	$(call content_hash,$(LAYOUT_VERSION))
 
 $(FLOW_DIR)/2_4_spares.odb: $(FLOW_DIR)/2_4_spares.hash
@@ -72,7 +74,7 @@ $(FLOW_DIR)/spares.csv: $(FLOW_DIR)/2_4_spares.odb
 # placement, scan stitching and legal rows, judged in every mode and by its picture
 MODES := func shift bist
 SDC_FILES := $(MODES:%=constraints/%.sdc)
-TIMING_FILES := flow/libraries.tcl flow/modes.tcl $(SDC_FILES) $(wildcard tools/layout_hook.tcl)
+TIMING_FILES := $(LIBRARY_FILES) flow/modes.tcl $(SDC_FILES) $(wildcard tools/layout_hook.tcl)
 place: $(FLOW_DIR)/3_3_place.odb $(FLOW_DIR)/3_place.rpt $(FLOW_DIR)/3_place.png
 
 $(FLOW_DIR)/3_1_global_place.hash: FORCE $(FLOW_DIR)/2_4_spares.odb flow/global_place.tcl $(TIMING_FILES)
@@ -81,7 +83,7 @@ $(FLOW_DIR)/3_1_global_place.hash: FORCE $(FLOW_DIR)/2_4_spares.odb flow/global_
 $(FLOW_DIR)/3_1_global_place.odb: $(FLOW_DIR)/3_1_global_place.hash
 	$(call layout,flow/global_place.tcl,$(FLOW_DIR)/3_1_global_place.log)
 
-$(FLOW_DIR)/3_2_scan_stitch.hash: FORCE $(FLOW_DIR)/3_1_global_place.odb flow/scan_stitch.tcl flow/libraries.tcl
+$(FLOW_DIR)/3_2_scan_stitch.hash: FORCE $(FLOW_DIR)/3_1_global_place.odb flow/scan_stitch.tcl $(LIBRARY_FILES)
 	$(call content_hash,$(LAYOUT_VERSION))
 
 $(FLOW_DIR)/3_2_scan_stitch.odb: $(FLOW_DIR)/3_2_scan_stitch.hash
@@ -284,7 +286,7 @@ $(HANDOFF_DIR)/view_%.sdc: constraints/%.sdc
 # Each func session also writes the corner's parasitics, and the typical one the abstract and the netlist.
 define model_rule
 $(HANDOFF_DIR)/rosetown_$(1)_$(2).lib: $(FLOW_DIR)/6_eco.odb $(FLOW_DIR)/6_eco.spef $(HANDOFF_DIR)/view_$(2).sdc \
-		flow/handoff.tcl flow/parasitics.tcl flow/model_liberty.py
+		flow/handoff.tcl flow/parasitics.tcl flow/model_liberty.py $(VIEW_FILES)
 	CORNER=$(1) MODE=$(2) HANDOFF_DIR=$(HANDOFF_DIR) \
 		$$(call layout,flow/handoff.tcl,$(HANDOFF_DIR)/rosetown_$(1)_$(2).log) || \
 		{ tail -n 5 $(HANDOFF_DIR)/rosetown_$(1)_$(2).log; exit 1; }
@@ -313,7 +315,7 @@ $(SDF_DIR)/view_%.sdc: constraints/%.sdc
 	grep -v "^set_driving_cell" $< > $@
 
 define sdf_rule
-$(SDF_DIR)/rosetown_$(1)_$(2).sdf: $(SDF_DIR)/layout.hash $(SDF_DIR)/view_$(2).sdc flow/sdf.tcl flow/parasitics.tcl
+$(SDF_DIR)/rosetown_$(1)_$(2).sdf: $(SDF_DIR)/layout.hash $(SDF_DIR)/view_$(2).sdc flow/sdf.tcl flow/parasitics.tcl $(VIEW_FILES)
 	CORNER=$(1) MODE=$(2) SDF_DIR=$(SDF_DIR) $$(call layout,flow/sdf.tcl,$(SDF_DIR)/rosetown_$(1)_$(2).log)
 endef
 $(foreach corner,$(SDF_CORNERS),$(foreach mode,$(SDF_MODES),$(eval $(call sdf_rule,$(corner),$(mode)))))
@@ -329,13 +331,13 @@ model_mode = $(if $(filter $(1),$(MODEL_MODES)),$(1),func)
 # flat timing reads the parasitics of the corner's func session, and the model's top the typical session's netlist
 define model_check_rule
 $(HANDOFF_DIR)/model_check_flat_$(1)_$(2).txt: $(HANDOFF_DIR)/rosetown_$(1)_func.lib $(HANDOFF_DIR)/view_$(2).sdc \
-		flow/model_check.tcl
+		flow/model_check.tcl $(VIEW_FILES)
 	CORNER=$(1) MODE=$(2) VIEW=flat HANDOFF_DIR=$(HANDOFF_DIR) \
 		$$(call layout,flow/model_check.tcl,$(HANDOFF_DIR)/model_check_flat_$(1)_$(2).log) || \
 		{ rm -f $$@; tail -n 5 $(HANDOFF_DIR)/model_check_flat_$(1)_$(2).log; exit 1; }
 
 $(HANDOFF_DIR)/model_check_model_$(1)_$(2).txt: $(HANDOFF_DIR)/rosetown_$(1)_$(call model_mode,$(2)).lib \
-		$(HANDOFF_DIR)/rosetown_typical_func.lib $(HANDOFF_DIR)/view_$(2).sdc flow/model_check.tcl
+		$(HANDOFF_DIR)/rosetown_typical_func.lib $(HANDOFF_DIR)/view_$(2).sdc flow/model_check.tcl $(VIEW_FILES)
 	CORNER=$(1) MODE=$(2) MODEL_MODE=$(call model_mode,$(2)) VIEW=model HANDOFF_DIR=$(HANDOFF_DIR) \
 		$$(call layout,flow/model_check.tcl,$(HANDOFF_DIR)/model_check_model_$(1)_$(2).log) || \
 		{ rm -f $$@; tail -n 5 $(HANDOFF_DIR)/model_check_model_$(1)_$(2).log; exit 1; }
@@ -348,7 +350,7 @@ $(HANDOFF_DIR)/model_check.rpt: $(MODEL_CHECK_FILES) flow/model_compare.py
 	cat $@
 
 # continuous integration: the full flow through the last repairs, its checks, and the equivalence of its netlist
-ci-flow: $(FLOW_DIR)/6_eco.odb $(FLOW_DIR)/6_eco.spef flow/flow_check.tcl flow/parasitics.tcl
+ci-flow: $(FLOW_DIR)/6_eco.odb $(FLOW_DIR)/6_eco.spef flow/flow_check.tcl flow/parasitics.tcl $(VIEW_FILES)
 	$(call layout,flow/flow_check.tcl,$(FLOW_DIR)/ci_flow.log) || { tail -n 20 $(FLOW_DIR)/ci_flow.log; exit 1; }
 	tail -n 12 $(FLOW_DIR)/ci_flow.log
 	! grep -E "\[WARNING STA-[0-9]+\] .*(not found\.|does nothing)" $(FLOW_DIR)/ci_flow.log

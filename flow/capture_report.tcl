@@ -1,4 +1,3 @@
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set corner $::env(CORNER)
 
@@ -7,15 +6,8 @@ foreach lef {sg13g2_tech sg13g2_stdcell sg13g2_io bondpad_70x70 RM_IHPSG13_1P_25
     RM_IHPSG13_1P_256x64_c2_bm_bist} {
     read_lef $platform/lef/$lef.lef
 }
-set libraries [dict get {
-    slow {sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-        sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib
-        sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib}
-    fast {sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
-        sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib
-        sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib}
-} $corner]
-set libraries [lmap library $libraries { file join $kit $library }]
+source $::env(ROOT)/flow/views.tcl
+set libraries [corner_views $corner]
 foreach library $libraries { read_liberty $library }
 read_db $::env(FLOW_DIR)/$::env(STAGE).odb
 

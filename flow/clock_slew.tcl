@@ -1,31 +1,13 @@
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set corner $::env(CORNER)
 set figures $::env(FIGURES)
 set modes {func shift bist}
 
-# one corner a session, the libraries as fill_timing.tcl reads them
-switch $corner {
-    slow {
-        set corner_name slow_1p08V_125C
-        set io sg13g2_io_slow_1p08V_3p0V_125C
-        set sram slow_1p08V_125C
-    }
-    typical {
-        set corner_name typ_1p20V_25C
-        set io sg13g2_io_typ_1p2V_3p3V_25C
-        set sram typ_1p20V_25C
-    }
-    fast {
-        set corner_name fast_1p32V_m40C
-        set io sg13g2_io_fast_1p32V_3p6V_m40C
-        set sram fast_1p32V_m55C
-    }
-}
-set pad_library $kit/sg13g2_io/lib/$io.lib
-set libraries [list $platform/lib/sg13g2_stdcell_$corner_name.lib $pad_library \
-    $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_$sram.lib \
-    $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_$sram.lib]
+# one corner a session, in the one set of views (flow/views.mk); the pad library is the set's IO view
+source $::env(ROOT)/flow/views.tcl
+set libraries [corner_views $corner]
+set pad_library [lindex [lsearch -all -inline -glob $libraries */sg13g2_io_*] 0]
+if {$pad_library eq ""} { error "no IO view in the $corner set" }
 foreach library $libraries {
     read_liberty $library
 }

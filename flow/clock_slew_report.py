@@ -12,7 +12,6 @@ parser.add_argument("--bar-ps", type=float, default=150.0, help="slew bar at the
 parser.add_argument("--pad-wire-ps", type=float, default=10.0,
                     help="allowance over the pad cell's own output transition on a clock pad's output net")
 parser.add_argument("--clock-pads", nargs="*", default=["core_clk", "rx_clk", "tap_tck"])
-parser.add_argument("--libraries", default="flow/libraries.tcl", help="the flow's library list")
 parser.add_argument("--corners", nargs="*", default=["slow", "typical", "fast"])
 parser.add_argument("--worst", type=int, default=10, help="pins listed per corner and mode")
 parser.add_argument("--inputs", nargs="*", default=[])
@@ -87,32 +86,17 @@ def driver_text(nets, name):
     return f"net {name} from {net['driver']}, {net['loads']} loads, {net['wire']:.0f} um span, {net['load']} fF"
 
 
-# the slow IO library in the flow's list
+# the slow IO view in the one set of views that the flow reads (flow/views.mk, passed by make as VIEWS_SLOW)
 def flow_pad_library():
-    path = Path(arguments.libraries)
-    if not path.exists():
-        raise ValueError(f"{path}: missing")
-    source = path.read_text()
-    names = {}
-    for name, value in re.findall(r"^set\s+(\w+)\s+([^\s\[]+)\s*$", source, re.M):
-        names[name] = value
-    listed = re.search(r"set\s+slow_libraries\s+\[list(.*?)\]", source, re.S)
-    found = re.findall(r"\S*/sg13g2_io/lib/\S+\.lib", listed.group(1)) if listed else []
+    listed = os.environ.get("VIEWS_SLOW")
+    if not listed:
+        raise ValueError("VIEWS_SLOW is not set: run through make, which takes the views from flow/views.mk")
+    found = [path for path in listed.split() if re.search(r"/sg13g2_io_[^/]*\.lib$", path)]
     if len(found) != 1:
-        raise ValueError(f"{path}: {len(found)} IO libraries in slow_libraries")
-
-    def expand(text):
-        def value(match):
-            if match.group(1):
-                if match.group(1) not in os.environ:
-                    raise ValueError(f"{path}: {match.group(1)} is not set")
-                return os.environ[match.group(1)]
-            if match.group(2) not in names:
-                raise ValueError(f"{path}: ${match.group(2)} is not set")
-            return expand(names[match.group(2)])
-        return re.sub(r"\$::env\((\w+)\)|\$(\w+)", value, text)
-
-    return expand(found[0])
+        raise ValueError(f"VIEWS_SLOW: {len(found)} IO libraries")
+    if not Path(found[0]).exists():
+        raise ValueError(f"{found[0]}: missing")
+    return found[0]
 
 
 # Liberty groups directly inside a group's body, as (kind, name, body)

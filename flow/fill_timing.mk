@@ -13,7 +13,7 @@ SETUP_MARGIN_NS ?= 0.05
 HOLD_MARGIN_NS ?= 0
 CLOCK_SLEW_PS ?=
 FILL_CORNERS := slow fast typical
-FILL_TIMING_FILES := flow/fill_timing.tcl flow/parasitics.tcl $(SDC_FILES)
+FILL_TIMING_FILES := flow/fill_timing.tcl flow/parasitics.tcl $(SDC_FILES) $(VIEW_FILES)
 
 .PHONY: fill_timing
 
@@ -70,9 +70,9 @@ fill_timing: $(FILL_CORNERS:%=$(FILL_TIMING_DIR)/without/%.txt) $(FILL_CORNERS:%
 # the kit's input pad drives no faster than about 186 ps at the slow corner.
 CLOCK_SLEW_BAR_PS ?= 150
 CLOCK_PAD_WIRE_PS ?= 10
-CLOCK_SLEW_FILES := flow/clock_slew.tcl flow/clock_trunks.tcl flow/parasitics.tcl $(SDC_FILES)
+CLOCK_SLEW_FILES := flow/clock_slew.tcl flow/clock_trunks.tcl flow/parasitics.tcl $(SDC_FILES) $(VIEW_FILES)
 CLOCK_SLEW_REPORT = $(FILL_PIN) python3 flow/clock_slew_report.py --bar-ps $(CLOCK_SLEW_BAR_PS) \
-	--pad-wire-ps $(CLOCK_PAD_WIRE_PS) --libraries flow/libraries.tcl
+	--pad-wire-ps $(CLOCK_PAD_WIRE_PS)
 
 .PHONY: clock_slew clock_slew_pad_test
 
@@ -82,7 +82,7 @@ $(FILL_TIMING_DIR)/clock_slew/%.txt: $(FILL_TIMING_DIR)/layout.hash $(FILL_TIMIN
 		-threads $(FILL_THREADS) -exit flow/clock_slew.tcl > $(FILL_TIMING_DIR)/clock_slew/$*.log 2>&1 || \
 		{ tail -n 5 $(FILL_TIMING_DIR)/clock_slew/$*.log; exit 1; }
 
-clock_slew: $(FILL_CORNERS:%=$(FILL_TIMING_DIR)/clock_slew/%.txt) flow/clock_slew_report.py flow/libraries.tcl
+clock_slew: $(FILL_CORNERS:%=$(FILL_TIMING_DIR)/clock_slew/%.txt) flow/clock_slew_report.py $(VIEW_FILES)
 	$(CLOCK_SLEW_REPORT) --figures $(FILL_TIMING_DIR)/clock_slew --spef $(FILL_TIMING_DIR)/fill.spef \
 		--inputs $(FILL_GDS) $(FILL_DEF) $(FILL_BASE_SPEF) $(FILL_TIMING_DIR)/fill.spef $(SDC_FILES) \
 		--recorded $(FILL_TIMING_DIR)/layout.hash --output $(FILL_REPORTS_DIR)/clock_slew.rpt

@@ -1,18 +1,12 @@
-# sign-off's cell views
-# the flow repairs with the kit's newer cell views, which read setup about 0.1 ns below the platform's views that
-# sign-off times with (-0.01 against +0.13 ns on the release 1.3 layout), so the check times with the platform's
+# sign-off's cell views, the one set that the flow repairs with too (flow/views.mk)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 foreach lef {sg13g2_tech sg13g2_stdcell sg13g2_io bondpad_70x70 RM_IHPSG13_1P_256x48_c2_bm_bist
     RM_IHPSG13_1P_256x64_c2_bm_bist} {
     read_lef $platform/lef/$lef.lef
 }
-foreach {corner cells pads memories} {
-    fast sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C
-    slow sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C
-    typical sg13g2_stdcell_typ_1p20V_25C sg13g2_io_typ_1p2V_3p3V_25C typ_1p20V_25C
-} {
-    set ${corner}_libraries [list $platform/lib/$cells.lib $platform/lib/$pads.lib \
-        $platform/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_$memories.lib $platform/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_$memories.lib]
+source $::env(ROOT)/flow/views.tcl
+foreach corner {fast slow typical} {
+    set ${corner}_libraries [corner_views $corner]
 }
 foreach library [concat $typical_libraries $fast_libraries $slow_libraries] {
     read_liberty $library

@@ -1,4 +1,3 @@
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set corner $::env(CORNER)
 set mode $::env(MODE)
@@ -13,27 +12,8 @@ read_lef $platform/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 
 # one corner and one mode a session
 # with several corners loaded, a view takes the slow corner's clock to output at the fast one
-switch $corner {
-    slow {
-        set stdcell sg13g2_stdcell_slow_1p08V_125C
-        set io sg13g2_io_slow_1p08V_3p0V_125C
-        set sram slow_1p08V_125C
-    }
-    typical {
-        set stdcell sg13g2_stdcell_typ_1p20V_25C
-        set io sg13g2_io_typ_1p2V_3p3V_25C
-        set sram typ_1p20V_25C
-    }
-    fast {
-        set stdcell sg13g2_stdcell_fast_1p32V_m40C
-        set io sg13g2_io_fast_1p32V_3p6V_m40C
-        set sram fast_1p32V_m55C
-    }
-}
-read_liberty $kit/sg13g2_stdcell/lib/$stdcell.lib
-read_liberty $kit/sg13g2_io/lib/$io.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_$sram.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_$sram.lib
+source $::env(ROOT)/flow/views.tcl
+read_corner_views $corner
 
 read_db $::env(FLOW_DIR)/6_eco.odb
 

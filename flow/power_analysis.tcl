@@ -1,15 +1,11 @@
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set window $::env(WINDOW)
 set scale $::env(SCALE)
 set work $::env(POWER_WORK)
 file mkdir $work
 
 # typical corner
-set libraries [list \
-    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-    $kit/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
-    $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib \
-    $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib]
+source $::env(ROOT)/flow/views.tcl
+set libraries [corner_views typical]
 foreach library $libraries {
     read_liberty $library
 }

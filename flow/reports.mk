@@ -57,7 +57,7 @@ CAPTURE_DIR ?= $(ROOT)/build/reports/capture
 capture_report: $(CAPTURE_DIR)/capture_slow.rpt $(CAPTURE_DIR)/capture_fast.rpt
 	@cat $^
 
-$(CAPTURE_DIR)/capture_%.rpt: $(FLOW_DIR)/6_eco.odb $(FLOW_DIR)/6_eco.spef flow/capture_report.tcl flow/parasitics.tcl \
+$(CAPTURE_DIR)/capture_%.rpt: $(FLOW_DIR)/6_eco.odb $(FLOW_DIR)/6_eco.spef flow/capture_report.tcl flow/parasitics.tcl $(VIEW_FILES) \
 		constraints/func.sdc constraints/shift.sdc
 	@mkdir -p $(@D)
 	CORNER=$* STAGE=6_eco REPORT_DIR=$(CAPTURE_DIR) $(call layout,flow/capture_report.tcl,$(CAPTURE_DIR)/capture_$*.log) || \
