@@ -74,23 +74,97 @@ while {[llength $queue]} {
 }
 if {![dict size $receive]} { error "rx_clk reaches no register" }
 
-# order by domain, then by location
+# gated branch of each register
+# the cell that drives its clock net through buffers and inverters: a clock gate, the test clock mux or a clock pad.
+# Each gate's registers get a clock tree of their own, and a chain link between two trees needs hold cells for the
+# skew between them in mode shift, so the order keeps each branch's registers together
+proc clock_branch {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return net:[$net getName] }
+        set cell [$driver getInst]
+        if {![regexp {^sg13g2_(buf|inv)_} [[$cell getMaster] getName]]} { return [$cell getName] }
+        set net [[$cell findITerm A] getNet]
+    }
+    error "clock of [$inst getName] reaches no gate, mux or pad"
+}
+
 # rows are taken in bands 40 um high, south to north, and each band alternates its direction, so that a chain
 # links neighbours
 set band_height [ord::microns_to_dbu 40.0]
 set core_bottom [[ord::get_db_core] yMin]
-set keyed {}
-foreach inst $flops {
-    lassign [center $inst] x y
-    set band [expr {($y - $core_bottom) / $band_height}]
-    set along [expr {$band % 2 ? -$x : $x}]
-    set domain [expr {[dict exists $receive [$inst getName]] ? 0 : 1}]
-    lappend keyed [list $domain $band $along [$inst getName] $inst]
+proc serpentine {insts} {
+    set keyed {}
+    foreach inst $insts {
+        lassign [center $inst] x y
+        set band [expr {($y - $::core_bottom) / $::band_height}]
+        lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] [$inst getName] $inst]
+    }
+    lmap item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] { lindex $item 3 }
 }
-set ordered [lmap item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 \
-    [lsort -index 3 $keyed]]]] { lindex $item 4 }]
-puts "scan order: [llength [lsearch -all -index 0 $keyed 0]] receive registers first"
 
+# order by domain, then by branch, then by location
+# branches follow one another from the receive corner by the nearest centroid, and each branch's registers run in
+# bands inside it, so that a chain crosses between branches as few times as the eight chain cuts allow
+set branches [dict create]
+set branch_of [dict create]
+foreach inst $flops {
+    set domain [expr {[dict exists $receive [$inst getName]] ? 0 : 1}]
+    set branch [clock_branch $inst]
+    dict lappend branches [list $domain $branch] $inst
+    dict set branch_of [$inst getName] $branch
+}
+foreach inst $heads { dict set branch_of [$inst getName] [clock_branch $inst] }
+set ordered {}
+set here [center [lindex $heads 0]]
+foreach domain {0 1} {
+    set open {}
+    dict for {key insts} $branches {
+        if {[lindex $key 0] != $domain} continue
+        set sx 0.0
+        set sy 0.0
+        foreach inst $insts {
+            lassign [center $inst] x y
+            set sx [expr {$sx + $x}]
+            set sy [expr {$sy + $y}]
+        }
+        lappend open [list [lindex $key 1] [expr {$sx / [llength $insts]}] [expr {$sy / [llength $insts]}] $insts]
+    }
+    while {[llength $open]} {
+        set best 0
+        set best_distance ""
+        set index 0
+        foreach entry $open {
+            lassign $entry name x y
+            set distance [expr {abs($x - [lindex $here 0]) + abs($y - [lindex $here 1])}]
+            if {$best_distance eq "" || $distance < $best_distance ||
+                ($distance == $best_distance && $name < [lindex $open $best 0])} {
+                set best $index
+                set best_distance $distance
+            }
+            incr index
+        }
+        lassign [lindex $open $best] name x y insts
+        set open [lreplace $open $best $best]
+        lappend ordered {*}[serpentine $insts]
+        set here [center [lindex $ordered end]]
+    }
+}
+puts "scan order: [llength [lsearch -all -index 0 [dict keys $branches] 0]] receive branches and\
+    [llength [lsearch -all -index 0 [dict keys $branches] 1]] core branches, receive registers first"
+
+# links between branches, of this order and of the order by domain and location alone that it replaces
+proc branch_links {order} {
+    set links 0
+    foreach a [lrange $order 0 end-1] b [lrange $order 1 end] {
+        if {[dict get $::branch_of [$a getName]] ne [dict get $::branch_of [$b getName]]} { incr links }
+    }
+    return $links
+}
+set by_location [concat [serpentine [lmap inst $flops { expr {[dict exists $receive [$inst getName]] ? $inst : [continue]} }]] \
+    [serpentine [lmap inst $flops { expr {[dict exists $receive [$inst getName]] ? [continue] : $inst} }]]]
+set location_links [branch_links $by_location]
 
 # eight chains balanced within one flop
 set base [expr {$flop_count / $chains}]
@@ -152,6 +226,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 close $chain_file
 puts "scan chains: $chains over $flop_count flops, [llength [lindex $chain_flops 0]] to\
     [llength [lindex $chain_flops end]] long"
+set chain_links 0
+foreach flops $chain_flops { incr chain_links [branch_links $flops] }
+puts "scan links between gated branches: $chain_links in the chains, against $location_links in the order by domain\
+    and location alone"
 
 # scan enable tree
 # every scan flop and clock gate takes its test enable from a tree of clusters of eight at most, built by location
