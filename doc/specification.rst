@@ -476,13 +476,13 @@ Test
    * - shift
      - ``core_clk`` at 25 MHz with ``test_mode`` and ``scan_en`` at 1
    * - insertion
-     - scan flops swapped in after the floorplan, chains stitched by location after global placement
+     - scan flops swapped in after the floorplan, chains stitched after global placement by clock domain, then by gated branch, then by location
    * - chain ends
      - never on a synchronizer's first stage
    * - clock gates
      - ``sg13g2_slgcp_1`` with the test enable from ``scan_en``
 
-In test mode ``rosetown_core`` takes the scan inputs from the ``rx_data[7:0]`` pads and drives ``tx_data[7:0]`` from the chain ends. Stitching by location keeps the chains short in a floorplan whose Metal5 is already crowded. A synchronizer's first stage captures an asynchronous value, and at the end of a chain that value would reach the scan-out pad with no stage to settle in.
+In test mode ``rosetown_core`` takes the scan inputs from the ``rx_data[7:0]`` pads and drives ``tx_data[7:0]`` from the chain ends. The scan order takes the receive registers first, then the core's; within each domain it keeps the registers of one gated branch (those behind one clock gate, or behind no gate) together, in bands 40 um high that alternate their direction, and takes the branches one after another from the receive corner, each time the nearest by the centre of its registers. The eight chains are then cut from that order, balanced within one flop. A link between two branches is timed across two clock trees in mode shift and needed hold cells for their skew; a link inside one branch shares the gate and most of its tree. The order by location alone left 6,063 links between branches, this order 104 (scan stitching log of the release build). Stitching by place within a branch keeps the chains short in a floorplan whose Metal5 is already crowded. A synchronizer's first stage captures an asynchronous value, and at the end of a chain that value would reach the scan-out pad with no stage to settle in.
 
 Memory BIST runs March C- on every SRAM at once at the ``core_clk`` rate: up or down (w0), up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0), up or down (r0). At one access a cycle that is 10 accesses for each of 256 addresses, 2,560 cycles, and about 2,600 with the idle cycles around the mode change and the last compares. A rising edge of the start bit raises ``request``. ``slice_ctrl`` grants the SRAMs once no frame is open, no slice is in flight, no packet is in progress and nothing waits for the output bus. From the request until the end of the test, a frame whose first word arrives is dropped whole and counted, and playback pauses. Each collar's registered mode is ORed into the enable of the clock gate of its SRAM and read-data register, so the clock runs through the test. The collar compares the owner's read-data register two cycles after it issued the read, and its failure flag is sticky until the mode rises again. At the end all SRAMs hold zeros, the spy buffer is empty, and the coefficients must be written again.
 
@@ -798,7 +798,9 @@ The rules below come from the routed trunk nets of release 1.2, 37 double-width 
    * - taps per cell
      - 8, the kit's fanout limit
 
-Behind the gates the tree builder places cells up to 800 um apart in clusters of eight sinks. Loads that lie more than one hop from their driver get a repeater amid them, tree cells whose loads read over 100 ps on placement estimates are sized up, and a gate whose output reads over it gets a buffer beside it. The SRAM read registers that take a delayed clock are grouped by place, at most 150 um across, each group behind its own buffer. Every ungated clock net from a pad to a gate's clock pin is routed at twice the minimum width and twice the minimum spacing, ``rx_clk`` through the test clock mux and ``tap_tck`` included.
+Behind the gates the tree builder places cells up to 800 um apart in clusters of eight sinks, with its nets held to 100 ps on placement estimates. It picks the largest cells for that, so each of its cells is then set to size 4 and sized up again, one step a round, only while its net reads over 100 ps; a net that the largest cell holds over it is split, the half of its loads further from the driver taking a cell halfway along the route to them. Loads that lie more than one hop from their driver get a repeater amid them, and a gate whose output reads over 100 ps gets a buffer beside it.
+
+All registers of a clock come to one insertion delay, so that a path between two gates' registers, or between a gate's registers and the ungated ones, sees the same latency at launch and capture and needs no hold cells for a difference between the trees. The target of a distribution is the latest gate's mean register latency at the slow corner on placement estimates, after the trees are built and sized. Each earlier gate takes ``sg13g2_buf_4`` cells right behind its output, one for each 0.12 ns it is short, in up to four rounds that measure again, until its registers' mean is within 0.04 ns of the target; these cells switch only while the gate is open and cost workload power, not idle power. The ungated registers' tree takes the same target through a chain of ``sg13g2_buf_2`` ahead of its root, one for each 0.12 ns short, in up to five rounds, until within 0.05 ns; it is made of buffers alone, since a delay cell's delay on that path, which no gated register shares, bears the derates as a buffer's does and its slow edge made the root's input the slowest pin of the tree. The receive bus's capture registers sit on leaf cells and single taps of the receive distribution's ungated tree, whose parts differ in depth and repeaters, so the earlier of their clock nets take ``sg13g2_buf_2`` cells ahead of those registers' clock pins, one for each 0.1 ns, until every net's mean is within 0.03 ns of the latest; the output bus's registers sit behind several gates, and the earlier of those gates take ``sg13g2_buf_4`` cells up to the latest within 0.04 ns. Every net of these cells is then held to 100 ps by the same sizing rounds as the tree. The SRAM read registers that take a delayed clock are grouped by place, at most 150 um across, each group behind its own buffer. Every ungated clock net from a pad to a gate's clock pin is routed at twice the minimum width and twice the minimum spacing, ``rx_clk`` through the test clock mux and ``tap_tck`` included.
 
 .. list-table:: Clock trunk rule
    :header-rows: 1

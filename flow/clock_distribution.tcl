@@ -387,22 +387,26 @@ proc mean_arrival {iterms} {
     expr {$count ? $sum / $count : ""}
 }
 
-# delay ahead of the ungated tree's root, up to the median latency of the registers behind the gates
-# one chain serves every ungated register of the distribution. Delay cells give the most delay for their power, and a
-# buffer drives the root, whose input a delay cell would drive too slowly
-proc balance_ungated {name} {
+# delay ahead of the ungated tree's root, up to the common latency of the registers behind the gates
+# one chain serves every ungated register of the distribution. It is made of buffers alone: a delay cell gives more
+# delay for its power, but its delay sits on a clock path that no gated register shares, where the derates act on it
+# in full, as on the buffers, and its slow edge made the root's input the slowest pin of the tree. Without a target
+# the chain aims at the median latency behind the gates
+proc balance_ungated {name {target ""}} {
     if {![dict exists $::distribution_ungated $name]} return
     set root [dict get $::distribution_ungated $name]
-    set gated {}
-    foreach gate [dict get $::distribution_gates $name] {
-        lappend gated {*}[tree_sinks [[$gate findITerm GCLK] getNet]]
+    if {$target eq ""} {
+        set gated {}
+        foreach gate [dict get $::distribution_gates $name] {
+            lappend gated {*}[tree_sinks [[$gate findITerm GCLK] getNet]]
+        }
+        if {![llength $gated]} return
+        set arrivals [lsort -real [lmap iterm $gated {
+            set arrival [get_property [odb_pin $iterm] arrival_max]
+            expr {[string is double -strict $arrival] ? $arrival : [continue]}
+        }]]
+        set target [lindex $arrivals [expr {[llength $arrivals] / 2}]]
     }
-    if {![llength $gated]} return
-    set arrivals [lsort -real [lmap iterm $gated {
-        set arrival [get_property [odb_pin $iterm] arrival_max]
-        expr {[string is double -strict $arrival] ? $arrival : [continue]}
-    }]]
-    set target [lindex $arrivals [expr {[llength $arrivals] / 2}]]
     set sinks [tree_sinks [[$root findITerm X] getNet]]
     set mean [mean_arrival $sinks]
     set before $mean
@@ -410,11 +414,11 @@ proc balance_ungated {name} {
     set head [$root findITerm A]
     set cells 0
     $root setDoNotTouch 0
-    foreach {cell step} {sg13g2_buf_2 0 sg13g2_dlygate4sd3_1 0.65 sg13g2_buf_2 0.12} {
+    for {set round 0} {$round < 5} {incr round} {
         if {$target - $mean < 0.05} break
-        set count [expr {$step == 0 ? 1 : int(($target - $mean) / $step)}]
+        set count [expr {max(1, int(($target - $mean) / 0.12))}]
         for {set index 0} {$index < $count} {incr index} {
-            set buffer [insert_buffer -buffer_cell $cell -load_pins [odb_pin $head] -location $point \
+            set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [odb_pin $head] -location $point \
                 -buffer_name clock_ungated_delay -net_name clock_ungated_delay]
             set head [[[ord::get_db_block] findInst [get_full_name $buffer]] findITerm A]
             incr cells
@@ -423,8 +427,8 @@ proc balance_ungated {name} {
         set mean [mean_arrival $sinks]
     }
     $root setDoNotTouch 1
-    puts [format "ungated latency %s: %d registers from %.3f to %.3f ns against a median of %.3f ns behind the gates,\
-        %d delay cells" $name [llength $sinks] $before $mean $target $cells]
+    puts [format "ungated latency %s: %d registers from %.3f to %.3f ns against %.3f ns behind the gates,\
+        %d buffers" $name [llength $sinks] $before $mean $target $cells]
 }
 
 # registers whose outputs reach a pad, directly or through one buffer
@@ -481,4 +485,119 @@ proc balance_port_gates {gates} {
     set earliest [tcl::mathfunc::min {*}[lmap {name entry} $means { lindex $entry 2 }]]
     puts [format "output bus registers: %d gates within %.3f ns of %.3f ns, %d delay cells" [dict size $means] \
         [expr {$target - $earliest}] $target $cells]
+}
+
+# common insertion delay behind the gates
+# every gate's tree of a distribution is brought up to the latest gate's mean latency by buffers right behind the
+# gate, where they switch only while it is open. A path between two gates' registers then sees the same latency at
+# launch and capture, where the trees built each on its own differed by up to 1.1 ns at the slow corner, and hold
+# repair padded every such path. Returns the target
+proc balance_gates {name} {
+    set means [dict create]
+    foreach gate [dict get $::distribution_gates $name] {
+        set sinks [tree_sinks [[$gate findITerm GCLK] getNet]]
+        if {![llength $sinks]} continue
+        set mean [mean_arrival $sinks]
+        if {$mean eq ""} continue
+        dict set means [$gate getName] [list $gate $sinks $mean]
+    }
+    if {![dict size $means]} { return "" }
+    set target [tcl::mathfunc::max {*}[lmap {gate entry} $means { lindex $entry 2 }]]
+    set before [tcl::mathfunc::min {*}[lmap {gate entry} $means { lindex $entry 2 }]]
+    set cells 0
+    for {set round 0} {$round < 4} {incr round} {
+        set inserted 0
+        dict for {gate entry} $means {
+            lassign $entry inst sinks mean
+            if {$target - $mean < 0.04} continue
+            set point [iterm_xy [$inst findITerm GCLK]]
+            for {set stage 0} {$stage < max(1, int(($target - $mean) / 0.12))} {incr stage} {
+                insert_buffer -buffer_cell sg13g2_buf_4 -net [[$inst findITerm GCLK] getNet] -location $point \
+                    -buffer_name clock_balance -net_name clock_balance
+                incr inserted
+            }
+        }
+        if {!$inserted} break
+        incr cells $inserted
+        estimate_parasitics -placement
+        dict for {gate entry} $means {
+            lassign $entry inst sinks mean
+            dict set means $gate [list $inst $sinks [mean_arrival $sinks]]
+        }
+    }
+    set after [tcl::mathfunc::min {*}[lmap {gate entry} $means { lindex $entry 2 }]]
+    puts [format "gated branches %s: %d gates from %.3f-%.3f to %.3f-%.3f ns, %d buffers behind the gates" $name \
+        [dict size $means] $before $target $after [tcl::mathfunc::max {*}[lmap {gate entry} $means { lindex $entry 2 }]] \
+        $cells]
+    return $target
+}
+
+# registers that capture an input port's pad output, through buffers and delay cells
+proc input_port_registers {patterns} {
+    set registers {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set matched 0
+        foreach pattern $patterns {
+            if {[string match $pattern [$bterm getName]]} { set matched 1 }
+        }
+        if {!$matched || [$bterm getNet] eq "NULL"} continue
+        set queue {}
+        foreach iterm [[$bterm getNet] getITerms] {
+            set pad [$iterm getInst]
+            if {[string match sg13g2_IOPad* [[$pad getMaster] getName]]} { lappend queue [[$pad findITerm p2c] getNet] }
+        }
+        while {[llength $queue]} {
+            set queue [lassign $queue net]
+            if {$net eq "NULL"} continue
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {[regexp {^sg13g2_(buf|dlygate)} [$master getName]]} {
+                    lappend queue [[$inst findITerm X] getNet]
+                } elseif {[$master isSequential] && [$inst findITerm CLK] ne "NULL"} {
+                    lappend registers $inst
+                }
+            }
+        }
+    }
+    lsort -unique $registers
+}
+
+# the port registers of a bus brought to the latest of their clock nets' mean latency, by buffers ahead of the
+# earlier ones' clock pins
+proc balance_port_registers {label registers} {
+    set cells 0
+    for {set round 0} {$round < 4} {incr round} {
+        set nets [dict create]
+        foreach inst $registers {
+            dict lappend nets [[[$inst findITerm CLK] getNet] getName] [$inst findITerm CLK]
+        }
+        set means [dict create]
+        dict for {net pins} $nets { dict set means $net [mean_arrival $pins] }
+        set target [tcl::mathfunc::max {*}[dict values $means]]
+        if {$round == 0} { set spread_before [expr {$target - [tcl::mathfunc::min {*}[dict values $means]]}] }
+        set inserted 0
+        dict for {net pins} $nets {
+            set mean [dict get $means $net]
+            if {$target - $mean < 0.03} continue
+            set point [centroid [lmap pin $pins { iterm_xy $pin }]]
+            for {set stage 0} {$stage < max(1, int(($target - $mean) / 0.1))} {incr stage} {
+                set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [lmap pin $pins { odb_pin $pin }] \
+                    -location $point -buffer_name clock_port_balance -net_name clock_port_balance]
+                set pins [list [[[ord::get_db_block] findInst [get_full_name $buffer]] findITerm A]]
+                incr inserted
+            }
+        }
+        if {!$inserted} break
+        incr cells $inserted
+        estimate_parasitics -placement
+    }
+    set arrivals [lmap inst $registers {
+        set arrival [get_property [odb_pin [$inst findITerm CLK]] arrival_max]
+        expr {[string is double -strict $arrival] ? $arrival : [continue]}
+    }]
+    puts [format "port registers %s: %d registers, clock nets spread %.3f ns before, registers %.3f ns after, %d buffers" \
+        $label [llength $registers] $spread_before \
+        [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}] $cells]
 }

@@ -46,12 +46,14 @@ puts "clock distribution: [llength $distribution_cells] cells, [llength $tree_ro
 
 # clock trees behind the gates and the leaf cells
 # the kit's fanout limit of 8 binds the clock cells too, so clusters hold eight sinks at most. The tree builder holds
-# the nets it builds to the clock slew aim through a clock path limit of this stage alone. It builds nothing that runs
-# in idle but behind the leaf cells, whose groups are small, so the limit costs workload power alone. At 400 um
-# between buffers the lanes' trees took nine levels and lost 0.3 ns of setup to the derates, so they stay at 800 um
+# the nets it builds to the clock slew aim through a clock path limit of this stage alone, which keeps its nets short.
+# Held to the 150 ps bar instead, it left nets of 1,200 um that even the largest cells held over the aim, and splitting
+# them made the trees uneven. At 400 um between buffers the lanes' trees took nine levels and lost 0.3 ns of setup to
+# the derates, so they stay at 800 um
+set clock_tree_limit $clock_slew_aim
 foreach mode {func shift bist} {
     set_mode $mode
-    set_max_transition -clock_path $clock_slew_aim [all_clocks]
+    set_max_transition -clock_path $clock_tree_limit [all_clocks]
 }
 set_mode func
 clock_tree_synthesis -clk_nets [lmap net $tree_roots { $net getName }] -sink_clustering_size 8 \
@@ -112,6 +114,20 @@ foreach net $clock_nets {
 }
 puts "clock nets round an SRAM behind the gates and leaf cells: $long_nets"
 
+# tree cells at the smallest size that holds the aim
+# held to the aim, the tree builder chose sg13g2_buf_16 or sg13g2_buf_8 for most of its cells, 0.040 mm2 more than
+# release 1.2's tree, where a cell of a quarter the size holds most of its nets. Every cell of its own starts at size 4,
+# and the rounds below size up each one whose net reads over the aim
+set downsized 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] && ![string match clkload* [$inst getName]]} continue
+    if {[regexp {^sg13g2_(buf|inv)_(\d+)$} [[$inst getMaster] getName] -> kind size] && $size > 4} {
+        replace_cell [get_cells [string map {\\ {} [ \\[ ] \\]} [$inst getName]]] sg13g2_${kind}_4
+        incr downsized
+    }
+}
+puts "tree cells: $downsized set to size 4"
+
 # clock nets over the aim
 # the tree builder holds its leaves to the aim, but not every inner net behind the gates, nor the outputs of the
 # gates, which have one small size alone. A tree cell whose loads are over the aim is sized up, and a gate gets a
@@ -120,50 +136,90 @@ set sizes {1 2 4 8 16}
 set distributed [dict create]
 foreach inst $distribution_cells { dict set distributed [$inst getName] 1 }
 set gate_drains {}
-for {set round 0} {$round < 4} {incr round} {
-    estimate_parasitics -placement
-    set sized 0
-    set drained 0
-    lassign [clock_network] clock_nets
-    foreach net $clock_nets {
-        set driver ""
-        set worst 0
-        foreach iterm [$net getITerms] {
-            set pin [get_pins -quiet [string map {\\ {}} [$iterm getName]]]
-            if {$pin eq ""} continue
-            if {[$iterm isOutputSignal]} { set driver $iterm }
-            set slew [get_property $pin slew_max]
-            if {[string is double -strict $slew] && $slew > $worst} { set worst $slew }
+proc hold_clock_aim {} {
+    global clock_slew_aim distributed sizes gate_drains
+    for {set round 0} {$round < 6} {incr round} {
+        estimate_parasitics -placement
+        set sized 0
+        set split 0
+        set drained 0
+        lassign [clock_network] clock_nets
+        foreach net $clock_nets {
+            set driver ""
+            set worst 0
+            foreach iterm [$net getITerms] {
+                set pin [get_pins -quiet [string map {\\ {}} [$iterm getName]]]
+                if {$pin eq ""} continue
+                if {[$iterm isOutputSignal]} { set driver $iterm }
+                set slew [get_property $pin slew_max]
+                if {[string is double -strict $slew] && $slew > $worst} { set worst $slew }
+            }
+            if {$driver eq "" || $worst <= $clock_slew_aim} continue
+            set inst [$driver getInst]
+            set master [[$inst getMaster] getName]
+            if {[dict exists $distributed [$inst getName]] || [string match sg13g2_IOPad* $master]} continue
+            if {[regexp {^sg13g2_s?lgcp_} $master]} {
+                lassign [$driver getAvgXY] found x y
+                lappend gate_drains [insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] \
+                    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clock_gate_drain \
+                    -net_name clock_gate_drain]
+                incr drained
+            } elseif {[regexp {^sg13g2_(buf|inv)_(\d+)$} $master -> kind size] && $size < 16} {
+                set larger sg13g2_${kind}_[lindex $sizes [expr {[lsearch $sizes $size] + 1}]]
+                replace_cell [get_cells [string map {\\ {}} [$inst getName]]] $larger
+                incr sized
+            } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
+                # a net that the largest cell holds over the aim is split: the half of its loads further from the
+                # driver gets a cell of its own, halfway along the route to their centre, so that a long wire is cut
+                # in two where its loads are few
+                set taps {}
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isInputSignal]} { lappend taps [list $iterm {*}[iterm_xy $iterm]] }
+                }
+                if {![llength $taps]} continue
+                set from [iterm_xy $driver]
+                set far ""
+                set far_length -1
+                foreach half [expr {[llength $taps] > 1 ? [halves $taps] : [list $taps]}] {
+                    set length [route_length $from [centroid [tap_points $half]]]
+                    if {$length > $far_length} {
+                        set far $half
+                        set far_length $length
+                    }
+                }
+                insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lmap tap $far { odb_pin [lindex $tap 0] }] \
+                    -location [clear_of_macros [route_point $from [centroid [tap_points $far]] 0.5]] \
+                    -buffer_name clock_tree_split -net_name clock_tree_split
+                incr split
+            }
         }
-        if {$driver eq "" || $worst <= $clock_slew_aim} continue
-        set inst [$driver getInst]
-        set master [[$inst getMaster] getName]
-        if {[dict exists $distributed [$inst getName]] || [string match sg13g2_IOPad* $master]} continue
-        if {[regexp {^sg13g2_s?lgcp_} $master]} {
-            lassign [$driver getAvgXY] found x y
-            lappend gate_drains [insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] \
-                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clock_gate_drain \
-                -net_name clock_gate_drain]
-            incr drained
-        } elseif {[regexp {^sg13g2_(buf|inv)_(\d+)$} $master -> kind size] && $size < 16} {
-            set larger sg13g2_${kind}_[lindex $sizes [expr {[lsearch $sizes $size] + 1}]]
-            replace_cell [get_cells [string map {\\ {}} [$inst getName]]] $larger
-            incr sized
-        }
+        puts "clock slew round $round: $sized cells sized up, $split nets split, $drained gate outputs buffered"
+        if {!$sized && !$drained && !$split} break
     }
-    puts "clock slew round $round: $sized cells sized up, $drained gate outputs buffered"
-    if {!$sized && !$drained} break
 }
+hold_clock_aim
 puts "clock gate drains: [llength $gate_drains] buffers"
 
-# latency of the output bus's registers and of the ungated registers
+# common latency behind the gates, of the output bus's registers, of the ungated registers and of the receive bus's
+# capture registers
+# each distribution's gated trees are brought to its latest gate's mean latency by buffers behind the gates, and the
+# ungated registers' tree to the same by buffers ahead of its root; the receive bus's capture registers, which sit on
+# leaf cells and single taps of that tree, then to the latest of their clock nets
 estimate_parasitics -placement
+set balance_targets [dict create]
+foreach name [dict keys $distribution_gates] {
+    dict set balance_targets $name [balance_gates $name]
+}
 dict for {name gates} $distribution_gates {
     balance_port_gates $gates
 }
 foreach name [dict keys $distribution_ungated] {
-    balance_ungated $name
+    balance_ungated $name [dict get $balance_targets $name]
 }
+balance_port_registers receive [input_port_registers {rx_data* rx_ctrl*}]
+
+# the balancing cells' nets held to the aim too
+hold_clock_aim
 
 # forwarded clock
 # the tx_clk divider's buffer drives the output pad across the core, and the wire's own resistance held the pad input
@@ -285,7 +341,8 @@ puts "clock network held: [llength $clock_nets] nets, [llength $clock_cells] cel
 
 # setup, then hold at both corners
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.05 -skip_last_gasp
+# setup with 200 ps in hand towards the 250 ps that the specification keeps at sign-off, whose views the flow reads
+repair_timing -setup -setup_margin 0.2 -skip_last_gasp
 write_db $::env(FLOW_DIR)/4_2_cts_setup.odb
 source $::env(ROOT)/flow/hold_padding.tcl
 raise_sram_hold_margin

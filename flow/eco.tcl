@@ -60,8 +60,9 @@ close $file
 puts "before the eco: setup $setup ns, hold $hold ns, $electrical slew, load or fanout violations,\
     $markers router DRC violations"
 
-# repair on extracted wires, then an incremental route of the nets it touched
-if {$setup < 0.05 || $hold < 0 || $electrical > 0 || $markers > 0 || [llength $long_scan_enable]} {
+# repair on extracted wires, then an incremental route of the nets it touched, in each round whose layout holds less
+# setup slack than the 250 ps that the specification keeps at the slow corner
+if {$setup < 0.25 || $hold < 0 || $electrical > 0 || $markers > 0 || [llength $long_scan_enable]} {
     remove_fillers
     global_route -start_incremental
     foreach inst $long_scan_enable {
@@ -135,11 +136,12 @@ if {$setup < 0.05 || $hold < 0 || $electrical > 0 || $markers > 0 || [llength $l
     source $::env(ROOT)/flow/useful_skew.tcl
     delay_routed_sram_captures 0.1 0.3
 
-    # margins against sign-off's limits of 300 fF and the slew tables, and 100 ps of setup in hand, since rerouting the
-    # repaired nets took back up to 50 ps
+    # margins against sign-off's limits of 300 fF and the slew tables, and 300 ps of setup in hand: the specification
+    # keeps 250 ps at the slow corner and 240 ps with the fill, which took up to 70 ps, and rerouting the repaired nets
+    # took back up to 50 ps. The flow times with sign-off's views, so the margin is sign-off's own
     set extra [expr {[info exists ::repair_design_extra] ? $::repair_design_extra : {}}]
     repair_design -cap_margin 15 -slew_margin 10 {*}$extra
-    repair_timing -setup -setup_margin 0.1
+    repair_timing -setup -setup_margin 0.3
     source $::env(ROOT)/flow/hold_padding.tcl
     raise_sram_hold_margin
     repair_timing -hold -hold_margin 0.05

@@ -16,12 +16,14 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
 # clock trunks
 # the router gives up a net's non-default rule where Metal2 and Metal3 stay congested, so the trunks keep to Metal4
-# and Metal5, apart from the ways into their pins
+# and Metal5, apart from the ways into their pins. A length limit that no trunk comes near (the longest is under
+# 1,000 um of route) makes them route first and give way last, where a crowded channel at an SRAM's end took the
+# rule from a tap_tck hop
 source $::env(ROOT)/flow/clock_trunks.tcl
 set trunk_names [lmap net [clock_trunk_nets] { $net getName }]
 set trunk_nets [get_nets $trunk_names]
 if {[llength $trunk_nets] != [llength $trunk_names]} { error "[llength $trunk_nets] of [llength $trunk_names] trunk nets found" }
-set_net_routing -layers Metal4-Metal5 $trunk_nets
+set_net_routing -layers Metal4-Metal5 -max_length 3000 $trunk_nets
 
 global_route -congestion_report_file $::env(FLOW_DIR)/5_1_congestion.rpt -allow_congestion -verbose
 
@@ -29,7 +31,8 @@ global_route -congestion_report_file $::env(FLOW_DIR)/5_1_congestion.rpt -allow_
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -cap_margin 10 -slew_margin 10
-repair_timing -setup -setup_margin 0.05
+# setup with 200 ps in hand towards the 250 ps that the specification keeps at sign-off, whose views the flow reads
+repair_timing -setup -setup_margin 0.2
 source $::env(ROOT)/flow/hold_padding.tcl
 raise_sram_hold_margin
 repair_timing -hold -hold_margin 0.05
