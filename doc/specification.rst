@@ -800,7 +800,7 @@ The rules below come from the routed trunk nets of release 1.2, 37 double-width 
 
 Behind the gates the tree builder places cells up to 800 um apart in clusters of eight sinks, with its nets held to 100 ps on placement estimates. It picks the largest cells for that, so each of its cells is then set to size 4 and sized up again, one step a round, only while its net reads over 100 ps; a net that the largest cell holds over it is split, the half of its loads further from the driver taking a cell halfway along the route to them. Loads that lie more than one hop from their driver get a repeater amid them, and a gate whose output reads over 100 ps gets a buffer beside it.
 
-All registers of a clock come to one insertion delay, so that a path between two gates' registers, or between a gate's registers and the ungated ones, sees the same latency at launch and capture and needs no hold cells for a difference between the trees. The target of a distribution is the latest gate's mean register latency at the slow corner on placement estimates, after the trees are built and sized. Each earlier gate takes ``sg13g2_buf_4`` cells right behind its output, one for each 0.12 ns it is short, in up to four rounds that measure again, until its registers' mean is within 0.04 ns of the target; these cells switch only while the gate is open and cost workload power, not idle power. The ungated registers' tree takes the same target through a chain of ``sg13g2_buf_2`` ahead of its root, one for each 0.12 ns short, in up to five rounds, until within 0.05 ns; it is made of buffers alone, since a delay cell's delay on that path, which no gated register shares, bears the derates as a buffer's does and its slow edge made the root's input the slowest pin of the tree. The receive bus's capture registers sit on leaf cells and single taps of the receive distribution's ungated tree, whose parts differ in depth and repeaters, so the earlier of their clock nets take ``sg13g2_buf_2`` cells ahead of those registers' clock pins, one for each 0.1 ns, until every net's mean is within 0.03 ns of the latest; the output bus's registers sit behind several gates, and the earlier of those gates take ``sg13g2_buf_4`` cells up to the latest within 0.04 ns. Every net of these cells is then held to 100 ps by the same sizing rounds as the tree. The SRAM read registers that take a delayed clock are grouped by place, at most 150 um across, each group behind its own buffer. Every ungated clock net from a pad to a gate's clock pin is routed at twice the minimum width and twice the minimum spacing, ``rx_clk`` through the test clock mux and ``tap_tck`` included.
+All registers of a clock come to one insertion delay, so that a path between two gates' registers, or between a gate's registers and the ungated ones, sees the same latency at launch and capture and needs no hold cells for a difference between the trees. The target of a distribution is the latest gate's mean register latency at the slow corner on placement estimates, after the trees are built and sized. Each earlier gate takes ``sg13g2_buf_4`` cells right behind its output, one for each 0.12 ns it is short, in up to four rounds that measure again, until its registers' mean is within 0.04 ns of the target; these cells switch only while the gate is open and cost workload power, not idle power. The ungated registers' tree takes the same target through a chain of ``sg13g2_buf_2`` ahead of its root, one for each 0.12 ns short, in up to five rounds, until within 0.05 ns; it is made of buffers alone, since a delay cell's delay on that path, which no gated register shares, bears the derates as a buffer's does and its slow edge made the root's input the slowest pin of the tree. The receive bus's capture registers sit on leaf cells and single taps of the receive distribution's ungated tree, whose parts differ in depth and repeaters. There the chain ahead of the root is set so that the latest of the capture registers' clock nets meets the target, rather than the tree's mean, and the earlier nets then take ``sg13g2_buf_2`` cells ahead of those registers' clock pins, one for each 0.1 ns, until every net's mean is within 0.03 ns of the target. Sign-off holds each port register to the mean latency of its clock's registers, most of which sit behind the receive FIFO's gates at the target; the output bus's registers sit behind several gates, and the earlier of those gates take ``sg13g2_buf_4`` cells up to the latest within 0.04 ns. Every net of these cells is then held to 100 ps by the same sizing rounds as the tree. The SRAM read registers that take a delayed clock are grouped by place, at most 150 um across, each group behind its own buffer. Every ungated clock net from a pad to a gate's clock pin is routed at twice the minimum width and twice the minimum spacing, ``rx_clk`` through the test clock mux and ``tap_tck`` included.
 
 .. list-table:: Clock trunk rule
    :header-rows: 1

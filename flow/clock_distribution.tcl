@@ -387,12 +387,22 @@ proc mean_arrival {iterms} {
     expr {$count ? $sum / $count : ""}
 }
 
+# the latency that the ungated tree's chain is set by: the mean of its registers, or with a gauge (the clock pins of a
+# bus's port registers) the latest mean of the gauge's pins on one clock net, so that the port registers can then be
+# brought up to the target and none lies above it
+proc gauge_arrival {sinks gauge} {
+    if {![llength $gauge]} { return [mean_arrival $sinks] }
+    set nets [dict create]
+    foreach iterm $gauge { dict lappend nets [[$iterm getNet] getName] $iterm }
+    tcl::mathfunc::max {*}[lmap {net pins} $nets { mean_arrival $pins }]
+}
+
 # delay ahead of the ungated tree's root, up to the common latency of the registers behind the gates
 # one chain serves every ungated register of the distribution. It is made of buffers alone: a delay cell gives more
 # delay for its power, but its delay sits on a clock path that no gated register shares, where the derates act on it
 # in full, as on the buffers, and its slow edge made the root's input the slowest pin of the tree. Without a target
 # the chain aims at the median latency behind the gates
-proc balance_ungated {name {target ""}} {
+proc balance_ungated {name {target ""} {gauge {}}} {
     if {![dict exists $::distribution_ungated $name]} return
     set root [dict get $::distribution_ungated $name]
     if {$target eq ""} {
@@ -408,7 +418,7 @@ proc balance_ungated {name {target ""}} {
         set target [lindex $arrivals [expr {[llength $arrivals] / 2}]]
     }
     set sinks [tree_sinks [[$root findITerm X] getNet]]
-    set mean [mean_arrival $sinks]
+    set mean [gauge_arrival $sinks $gauge]
     set before $mean
     set point [iterm_xy [$root findITerm A]]
     set head [$root findITerm A]
@@ -424,7 +434,7 @@ proc balance_ungated {name {target ""}} {
             incr cells
         }
         estimate_parasitics -placement
-        set mean [mean_arrival $sinks]
+        set mean [gauge_arrival $sinks $gauge]
     }
     $root setDoNotTouch 1
     puts [format "ungated latency %s: %d registers from %.3f to %.3f ns against %.3f ns behind the gates,\
@@ -532,7 +542,7 @@ proc balance_gates {name} {
     return $target
 }
 
-# registers that capture an input port's pad output, through buffers and delay cells
+# registers that capture an input port's pad output, through buffers, inverters and delay cells
 proc input_port_registers {patterns} {
     set registers {}
     foreach bterm [[ord::get_db_block] getBTerms] {
@@ -555,6 +565,8 @@ proc input_port_registers {patterns} {
                 set master [$inst getMaster]
                 if {[regexp {^sg13g2_(buf|dlygate)} [$master getName]]} {
                     lappend queue [[$inst findITerm X] getNet]
+                } elseif {[regexp {^sg13g2_inv_} [$master getName]]} {
+                    lappend queue [[$inst findITerm Y] getNet]
                 } elseif {[$master isSequential] && [$inst findITerm CLK] ne "NULL"} {
                     lappend registers $inst
                 }
@@ -564,9 +576,10 @@ proc input_port_registers {patterns} {
     lsort -unique $registers
 }
 
-# the port registers of a bus brought to the latest of their clock nets' mean latency, by buffers ahead of the
-# earlier ones' clock pins
-proc balance_port_registers {label registers} {
+# the port registers of a bus brought to their distribution's common latency, by buffers ahead of the earlier ones'
+# clock pins. Sign-off holds the port registers to the mean latency of their clock's registers, and the target is that
+# of the gated trees, which hold most of them; a net already later is left as it is
+proc balance_port_registers {label registers target} {
     set cells 0
     for {set round 0} {$round < 4} {incr round} {
         set nets [dict create]
@@ -575,8 +588,9 @@ proc balance_port_registers {label registers} {
         }
         set means [dict create]
         dict for {net pins} $nets { dict set means $net [mean_arrival $pins] }
-        set target [tcl::mathfunc::max {*}[dict values $means]]
-        if {$round == 0} { set spread_before [expr {$target - [tcl::mathfunc::min {*}[dict values $means]]}] }
+        if {$round == 0} {
+            set spread_before [expr {[tcl::mathfunc::max {*}[dict values $means]] - [tcl::mathfunc::min {*}[dict values $means]]}]
+        }
         set inserted 0
         dict for {net pins} $nets {
             set mean [dict get $means $net]
@@ -597,7 +611,7 @@ proc balance_port_registers {label registers} {
         set arrival [get_property [odb_pin [$inst findITerm CLK]] arrival_max]
         expr {[string is double -strict $arrival] ? $arrival : [continue]}
     }]
-    puts [format "port registers %s: %d registers, clock nets spread %.3f ns before, registers %.3f ns after, %d buffers" \
-        $label [llength $registers] $spread_before \
-        [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}] $cells]
+    puts [format "port registers %s: %d registers, clock nets spread %.3f ns before, registers %.3f to %.3f ns after\
+        against %.3f ns, %d buffers" $label [llength $registers] $spread_before [tcl::mathfunc::min {*}$arrivals] \
+        [tcl::mathfunc::max {*}$arrivals] $target $cells]
 }

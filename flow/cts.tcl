@@ -203,8 +203,9 @@ puts "clock gate drains: [llength $gate_drains] buffers"
 # common latency behind the gates, of the output bus's registers, of the ungated registers and of the receive bus's
 # capture registers
 # each distribution's gated trees are brought to its latest gate's mean latency by buffers behind the gates, and the
-# ungated registers' tree to the same by buffers ahead of its root; the receive bus's capture registers, which sit on
-# leaf cells and single taps of that tree, then to the latest of their clock nets
+# ungated registers' tree to the same by buffers ahead of its root. On the receive side the chain is set so that the
+# latest of the capture registers' clock nets meets the target, and the earlier ones are then brought up to it: brought
+# instead to the latest net above the target, they read 0.536 ns over their clock's mean at sign-off, 0.5 allowed
 estimate_parasitics -placement
 set balance_targets [dict create]
 foreach name [dict keys $distribution_gates] {
@@ -213,10 +214,12 @@ foreach name [dict keys $distribution_gates] {
 dict for {name gates} $distribution_gates {
     balance_port_gates $gates
 }
+set receive_registers [input_port_registers {rx_data* rx_ctrl*}]
 foreach name [dict keys $distribution_ungated] {
-    balance_ungated $name [dict get $balance_targets $name]
+    set gauge [expr {$name eq "rx_clock" ? [lmap inst $receive_registers { $inst findITerm CLK }] : {}}]
+    balance_ungated $name [dict get $balance_targets $name] $gauge
 }
-balance_port_registers receive [input_port_registers {rx_data* rx_ctrl*}]
+balance_port_registers receive $receive_registers [dict get $balance_targets rx_clock]
 
 # the balancing cells' nets held to the aim too
 hold_clock_aim
