@@ -53,16 +53,45 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {$wire eq "NULL" || [ord::dbu_to_microns [$wire getLength]] < 300} continue
     if {[[$inst getMaster] getName] ne "sg13g2_buf_8"} { lappend long_scan_enable $inst }
 }
+# clock nets over the routed aim
+# the tree's cells are sized on placement estimates to 100 ps, and the routes with the fill took some of its nets to
+# 181 ps at the slow corner, against the bar of 150 ps. On extracted wires, a tree or balance cell whose net reads over
+# 120 ps is sized up, one step at a time, and the nets it drives are routed again
+proc slow_clock_drivers {aim} {
+    lassign [clock_network] clock_nets
+    set drivers {}
+    foreach net $clock_nets {
+        set driver ""
+        set worst 0
+        foreach iterm [$net getITerms] {
+            set pin [get_pins -quiet [string map {\\ {} [ \\[ ] \\]} [$iterm getName]]]
+            if {$pin eq ""} continue
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+            set slew [get_property $pin slew_max]
+            if {[string is double -strict $slew] && $slew > $worst} { set worst $slew }
+        }
+        if {$driver eq "" || $worst <= $aim} continue
+        set inst [$driver getInst]
+        if {![regexp {^(clkbuf_|clkload|clock_balance|clock_port_balance|clock_ungated_delay|clock_tree_|clock_gate_)} \
+            [$inst getName]]} continue
+        if {![regexp {^sg13g2_(buf|inv)_(\d+)$} [[$inst getMaster] getName] -> kind size] || $size >= 16} continue
+        lappend drivers $inst
+    }
+    return $drivers
+}
+set clock_aim_routed 0.12
+set slow_clock [slow_clock_drivers $clock_aim_routed]
 drt::check_drc -output_file ${to}_drc_before.rpt
 set file [open ${to}_drc_before.rpt]
 set markers [regexp -all -line {^\s*violation type} [read $file]]
 close $file
 puts "before the eco: setup $setup ns, hold $hold ns, $electrical slew, load or fanout violations,\
-    $markers router DRC violations"
+    $markers router DRC violations, [llength $slow_clock] clock nets over $clock_aim_routed ns"
 
 # repair on extracted wires, then an incremental route of the nets it touched, in each round whose layout holds less
 # setup slack than the 250 ps that the specification keeps at the slow corner
-if {$setup < 0.25 || $hold < 0 || $electrical > 0 || $markers > 0 || [llength $long_scan_enable]} {
+if {$setup < 0.25 || $hold < 0 || $electrical > 0 || $markers > 0 || [llength $long_scan_enable] ||
+    [llength $slow_clock]} {
     remove_fillers
     global_route -start_incremental
     foreach inst $long_scan_enable {
@@ -70,6 +99,21 @@ if {$setup < 0.25 || $hold < 0 || $electrical > 0 || $markers > 0 || [llength $l
         $inst setDoNotTouch 1
     }
     puts "scan enable: [llength $long_scan_enable] drivers of nets over 300 um sized up"
+
+    set sizes {1 2 4 8 16}
+    set clock_sized 0
+    for {set step 0} {$step < 3 && [llength $slow_clock]} {incr step} {
+        foreach inst $slow_clock {
+            regexp {^sg13g2_(buf|inv)_(\d+)$} [[$inst getMaster] getName] -> kind size
+            set dont_touch [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
+            $inst swapMaster [[ord::get_db] findMaster sg13g2_${kind}_[lindex $sizes [expr {[lsearch $sizes $size] + 1}]]]
+            $inst setDoNotTouch $dont_touch
+            incr clock_sized
+        }
+        set slow_clock [slow_clock_drivers $clock_aim_routed]
+    }
+    puts "clock nets over $clock_aim_routed ns: $clock_sized steps of sizing, [llength $slow_clock] nets left over"
 
     # tdo clock branch
     # tap_tdo launches on the falling edge of tap_tck into a 40 ns budget, of which the slow pads take some 8 ns, so
