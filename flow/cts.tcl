@@ -136,8 +136,12 @@ set sizes {1 2 4 8 16}
 set distributed [dict create]
 foreach inst $distribution_cells { dict set distributed [$inst getName] 1 }
 set gate_drains {}
+# the tree builder's inner nets run up to 1,200 um, and routed with the fill some read 1.8 times their placement
+# estimate (181 ps against 100 ps), where its leaf nets to the registers kept within 150 ps at the aim; its inner
+# nets are held to 70 ps on placement estimates
+set clock_inner_aim 0.07
 proc hold_clock_aim {} {
-    global clock_slew_aim distributed sizes gate_drains
+    global clock_slew_aim clock_inner_aim distributed sizes gate_drains
     for {set round 0} {$round < 6} {incr round} {
         estimate_parasitics -placement
         set sized 0
@@ -154,8 +158,11 @@ proc hold_clock_aim {} {
                 set slew [get_property $pin slew_max]
                 if {[string is double -strict $slew] && $slew > $worst} { set worst $slew }
             }
-            if {$driver eq "" || $worst <= $clock_slew_aim} continue
+            if {$driver eq ""} continue
             set inst [$driver getInst]
+            set aim [expr {[regexp {^clkbuf_} [$inst getName]] && ![regexp {^clkbuf_leaf_} [$inst getName]] ?
+                $clock_inner_aim : $clock_slew_aim}]
+            if {$worst <= $aim} continue
             set master [[$inst getMaster] getName]
             if {[dict exists $distributed [$inst getName]] || [string match sg13g2_IOPad* $master]} continue
             if {[regexp {^sg13g2_s?lgcp_} $master]} {
@@ -168,10 +175,11 @@ proc hold_clock_aim {} {
                 set larger sg13g2_${kind}_[lindex $sizes [expr {[lsearch $sizes $size] + 1}]]
                 replace_cell [get_cells [string map {\\ {}} [$inst getName]]] $larger
                 incr sized
-            } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
+            } elseif {[regexp {^sg13g2_(buf|inv)_} $master] && $worst > $clock_slew_aim} {
                 # a net that the largest cell holds over the aim is split: the half of its loads further from the
                 # driver gets a cell of its own, halfway along the route to their centre, so that a long wire is cut
-                # in two where its loads are few
+                # in two where its loads are few. An inner net that the largest cell holds between its own aim and
+                # this one is left whole, since a split makes its branch later than the rest of its tree
                 set taps {}
                 foreach iterm [$net getITerms] {
                     if {[$iterm isInputSignal]} { lappend taps [list $iterm {*}[iterm_xy $iterm]] }

@@ -54,9 +54,10 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ne "sg13g2_buf_8"} { lappend long_scan_enable $inst }
 }
 # clock nets over the routed aim
-# the tree's cells are sized on placement estimates to 100 ps, and the routes with the fill took some of its nets to
-# 181 ps at the slow corner, against the bar of 150 ps. On extracted wires, a tree or balance cell whose net reads over
-# 120 ps is sized up, one step at a time, and the nets it drives are routed again
+# the tree's cells are sized on placement estimates, and the routes with the fill took some of its nets 1.8 times
+# higher. On extracted wires, a tree or balance cell whose net reads over 140 ps at the slow corner is sized up, one step
+# at a time, and the nets it drives are routed again. Held to 120 ps, 50 nets were sized in the first round, and the
+# clock latencies they moved took 4,980 setup repair buffers
 proc slow_clock_drivers {aim} {
     lassign [clock_network] clock_nets
     set drivers {}
@@ -79,7 +80,7 @@ proc slow_clock_drivers {aim} {
     }
     return $drivers
 }
-set clock_aim_routed 0.12
+set clock_aim_routed 0.14
 set slow_clock [slow_clock_drivers $clock_aim_routed]
 drt::check_drc -output_file ${to}_drc_before.rpt
 set file [open ${to}_drc_before.rpt]
