@@ -306,3 +306,33 @@ One row for each run that decided something. WNS and TNS are setup at the slow c
      - 0
      - 64.2%
      - Release 1.3; SIGNOFF PASS, 30 checks passed; every own check passes but floorplan.utilization
+   * - views alone, on release 1.3's structure
+     - 8
+     - final layout, flow report and sign-off's slack check
+     - +0.064 (flow +0.06)
+     - 0
+     - +0.074
+     - not read
+     - 0
+     - 64.8%
+     - Balanced gated branches, scan order by branch and one set of views; the flow's figures now within 4 ps of sign-off's
+   * - balanced branches, settings a to f
+     - 8
+     - tree stage and global route; c, d, e and f to the final layout
+     - c +0.25, d -0.61, e -2.07, f -3.35 (flow)
+     - not read
+     - not read
+     - not read
+     - 0
+     - c 61.4%, e 63.1%, f 63.0%
+     - Balanced gated branches, scan order by branch and one set of views; c failed sign-off's port skew and the slow-corner clock slew, d to f rejected
+   * - release 1.4, recorded
+     - 8
+     - layout of 5fa1edb, sign-off with --record, own checks; clean clone built beside it, clock slew, fill timing, views, reports, timing simulations, front-end hash
+     - +0.202
+     - 0
+     - +0.076
+     - not read
+     - 0
+     - 62.4%
+     - Balanced gated branches, scan order by branch and one set of views; SIGNOFF PASS, 29 checks; own check trunk_width fails (4 segments), floorplan not run in that folder; release run not ended when recorded
