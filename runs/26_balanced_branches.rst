@@ -282,7 +282,8 @@ Own checks of the recorded ``make signoff``: ``trunk_width`` failed, with 4 segm
 wire on 5 nets that could not keep the rule away from pins and wrote it as taper. ``floorplan`` could not run there,
 since that build's folder held the placed design as a database alone (it was copied from an experiment's folder); the
 clean clone's build has it. ``current_density`` (43.9%), ``tm2_spacing``, ``spares`` and ``spares.committed``
-passed, and the simulation checks that had ended when this record was written (reset, scan shift, BIST) passed.
+passed, and so did the simulation checks (reset, scan shift, BIST, idle power at 10.98%), ``fill_timing`` and
+``clock_slew``.
 
 Not run or not checked
 ----------------------
