@@ -189,7 +189,9 @@ committed at ``5107a3a``) ended in SIGNOFF PASS with 29 checks. A clean clone of
 beside it, gave the same databases and final DEF; its stream differs from the recorded build's in 396 header date
 records of 21,308,246. ``make clock_slew``, ``make fill_timing``, ``make handoff``, ``make front_end_hash``, ``make
 capture_report``, ``make power_reports`` and ``make timing_sims`` ran on the clone's build and passed. Its
-``make signoff SIGNOFF_ARGS=--release`` had not ended when this record was written.
+``make signoff SIGNOFF_ARGS=--release``, on the clone brought to ``5107a3a``, ended in SIGNOFF PASS with 30 checks
+(lock and record included; frozen, rebuilt, levels and faults not applicable), every recorded figure within the
+record's bar; its own checks had not ended when this record was written.
 
 .. list-table:: Release 1.4 against releases 1.2 and 1.3
    :header-rows: 1

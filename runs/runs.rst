@@ -335,4 +335,4 @@ One row for each run that decided something. WNS and TNS are setup at the slow c
      - not read
      - 0
      - 62.4%
-     - Balanced gated branches, scan order by branch and one set of views; SIGNOFF PASS, 29 checks; own check trunk_width fails (4 segments), floorplan not run in that folder; release run not ended when recorded
+     - Balanced gated branches, scan order by branch and one set of views; SIGNOFF PASS, 29 checks; own check trunk_width fails (4 segments), floorplan not run in that folder; release run on the clean clone of 5107a3a: SIGNOFF PASS, 30 checks
