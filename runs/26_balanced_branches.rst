@@ -191,7 +191,8 @@ records of 21,308,246. ``make clock_slew``, ``make fill_timing``, ``make handoff
 capture_report``, ``make power_reports`` and ``make timing_sims`` ran on the clone's build and passed. Its
 ``make signoff SIGNOFF_ARGS=--release``, on the clone brought to ``5107a3a``, ended in SIGNOFF PASS with 30 checks
 (lock and record included; frozen, rebuilt, levels and faults not applicable), every recorded figure within the
-record's bar; its own checks had not ended when this record was written.
+record's bar; every own check of that run passed but ``trunk_width`` (the same 4 segments), ``floorplan`` with
+``floorplan.utilization`` at 62.4% included.
 
 .. list-table:: Release 1.4 against releases 1.2 and 1.3
    :header-rows: 1
