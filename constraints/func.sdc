@@ -1,8 +1,9 @@
 # core clock
 create_clock -name core_clk -period 6.451 [get_ports core_clk]
 
-# receive clock
-create_clock -name rx_clk -period 12.903 [get_ports rx_clk]
+# receive clock, at the shortest period the interface allows: within 2% of half the core_clk frequency,
+# 2 x 6.451 ns / 1.02 = 12.649 ns
+create_clock -name rx_clk -period 12.649 [get_ports rx_clk]
 
 # test access port clock
 create_clock -name tap_tck -period 100.0 [get_ports tap_tck]
