@@ -79,8 +79,8 @@ item utilization {
         [file tail $final_def] [dict get $counts cells] [dict get $counts spares] [dict get $counts antenna] \
         [dict get $counts left]]
     set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
-    verdict utilization [expr {$utilization >= 55.0 && $utilization <= 63.0}] [format %.1f $utilization] % \
-        [format "55.0 to 63.0, target 62; cells %.4f mm2 of [file tail $final_def], core %.4f mm2, SRAMs %.4f mm2" \
+    verdict utilization [expr {$utilization >= 55.0 && $utilization <= 62.0}] [format %.1f $utilization] % \
+        [format "55.0 to 62.0; cells %.4f mm2 of [file tail $final_def], core %.4f mm2, SRAMs %.4f mm2" \
             [expr {$cell_area / 1e6}] [expr {$core_area / 1e6}] [expr {$macro_area / 1e6}]]
 }
 

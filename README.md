@@ -6,19 +6,19 @@ Rosetown-TCAL is the tau energy calibrator and sorter chip of a Level-1 calorime
 
 ## Release 1.4
 
-Release 1.4 is the layout of commit `5107a3a`, whose layout inputs last changed at `5fa1edb`. It replaces release 1.3 as the base on which the next functional fix will be made in the metal layers alone. A clean clone of `5fa1edb`, brought to `5107a3a` (which adds the sign-off record and the layout picture alone), with the locked limits beside it, built the layout that the recorded sign-off passed (every database and the final DEF equal to the recorded build's; the stream differs only in 396 header date records of 21,308,246), and `make handoff` (with the spare report, the hold cell classes and the model comparison), `make capture_report`, `make timing_sims`, `make power_reports` and `make front_end_hash` passed on that build. Its `make signoff SIGNOFF_ARGS=--release` ended in **SIGNOFF PASS** (30 checks passed, lock and record included; frozen, rebuilt, levels and faults do not apply), with every recorded figure within the record's bar; every own check of that `make signoff` passed (`floorplan` with `floorplan.utilization` at 62.4% of the 63% it allows, clock slew, timing with the fill, idle power, current density, spares and the simulation checks) but `trunk_width` (see Status). The recorded sign-off of the same layout ended in **SIGNOFF PASS** (29 checks passed; frozen, rebuilt, levels, faults and record do not apply), and the own checks of its `make signoff` passed (the clock slew report, the timing with the fill, idle power at 10.98%, current density, TopMetal2 spacing, spares and the simulation checks) but `trunk_width`, which fails on 4 segments (see Status), and `floorplan`, which could not run in that build's folder; `floorplan.utilization` reads 62.4% against the 63% it allows. `signoff/pending` is empty. The SHA-256 of the stream's front-end layers, which a fix in metal must reproduce, is 707e113e1a1abfac0873bef29b1930a90fc5d861217ee01dab5410543bfa424b (`make front_end_hash`). The runs are recorded in the run records Balanced gated branches, scan order by branch and one set of views, and Release 1.4.
+Release 1.4 is the layout of commit `5107a3a`, whose layout inputs last changed at `5fa1edb`. It replaces release 1.3 as the base on which the next functional fix will be made in the metal layers alone. A clean clone of `5fa1edb`, brought to `5107a3a` (which adds the sign-off record and the layout picture alone), with the locked limits beside it, built the layout that the recorded sign-off passed (every database and the final DEF equal to the recorded build's; the stream differs only in 396 header date records of 21,308,246), and `make handoff` (with the spare report, the hold cell classes and the model comparison), `make capture_report`, `make timing_sims`, `make power_reports` and `make front_end_hash` passed on that build. Its `make signoff SIGNOFF_ARGS=--release` ended in **SIGNOFF PASS** (30 checks passed, lock and record included; frozen, rebuilt, levels and faults do not apply), with every recorded figure within the record's bar. Release 1.4 is not signed off: the own checks `trunk_width` (4 segments of a trunk at the default width) and `floorplan.utilization` (62.4% against the 62% the outline is planned at) fail, and both stand in `signoff/pending` with their figures; every other own check passed (clock slew, timing with the fill, idle power, current density, spares and the simulation checks). The recorded sign-off of the same layout ended in **SIGNOFF PASS** (29 checks passed; frozen, rebuilt, levels, faults and record do not apply), and the own checks of its `make signoff` passed (the clock slew report, the timing with the fill, idle power at 10.98%, current density, TopMetal2 spacing, spares and the simulation checks) but `trunk_width`, which fails on 4 segments (see Status), and `floorplan`, which could not run in that build's folder. The SHA-256 of the stream's front-end layers, which a fix in metal must reproduce, is 707e113e1a1abfac0873bef29b1930a90fc5d861217ee01dab5410543bfa424b (`make front_end_hash`). The runs are recorded in the run records Balanced gated branches, scan order by branch and one set of views, and Release 1.4.
 
 Release 1.4 differs from release 1.3 in three ways (*Rosetown-TCAL specification*, Clock structure and Test). Every gate's tree is brought to one insertion delay, the latest gate's mean register latency, by buffers right behind the earlier gates, where they switch only while the gate is open; the ungated registers' tree reaches the same latency through a chain of buffers alone, and the receive bus's capture registers are brought to it too. The tree builder's cells are set to size 4 and sized up only where a net reads over its aim, which gave back most of the area that the 100 ps clock path limit had cost. The scan chains keep each gated branch's registers together (104 links between branches, against 6,063 for the order by location). And synthesis, every layout stage, every own check and the hand-off views read one set of Liberty views, sign-off's, named once in `flow/views.mk`, so the flow's setup figure now lies within a few ps of sign-off's where it lay 0.14 ns below. The hold and input delay cells fell from 9,288 to 1,765 (5,511 at release 1.2), the receive bus's port register skew from 0.480 to 0.234 ns at the slow corner, the output bus's from 0.196 to 0.045 ns, and the idle share is 10.98%. Three targets of release 1.4 are missed and listed under Status: the final layout reads 62.4% utilization against the 62% planned, the slow-corner setup margin is +0.202 ns (+0.159 ns with the fill) against release 1.2's +0.250 ns (+0.240 ns), and the receive bus's port register skew is 0.234 ns against release 1.2's 0.203 ns. The routed layout read -0.546 ns before the first ECO round, which took 3,443 setup repair buffers; the setup repair cells of the layout take 0.141 mm2 against 0.103 mm2 at release 1.3.
 
 ## Releases
 
-| Release | Commit | Date | Verdict | Run record |
-|---|---|---|---|---|
-| 1.0 | `f829f81` | 2026-12-26 | SIGNOFF PASS, 30 checks, release run from a clean clone | Release 1.0 |
-| 1.1 | `974fcc7` | 2026-12-26 | SIGNOFF PASS, 30 checks, release run from a clean clone | Release 1.1 |
-| 1.2 | `6845561` | 2026-12-27 | SIGNOFF PASS, 30 checks, release run from a clean clone; own clock slew report fails (listed) | Release 1.2 |
-| 1.3 | `a299143` | 2026-12-27 | SIGNOFF PASS, 30 checks, release run from a clean clone; own check `floorplan.utilization` fails (listed) | Release 1.3 |
-| 1.4 | `5107a3a` | 2026-12-27 | SIGNOFF PASS, 30 checks, release run from a clean clone; own check `trunk_width` fails, utilization, setup margin and receive port skew targets missed (listed) | Balanced gated branches, scan order by branch and one set of views |
+| Release | Commit | Date | Signed off | Verdict | Run record |
+|---|---|---|---|---|---|
+| 1.0 | `f829f81` | 2026-12-26 | yes | SIGNOFF PASS, 30 checks, release run from a clean clone | Release 1.0 |
+| 1.1 | `974fcc7` | 2026-12-26 | yes | SIGNOFF PASS, 30 checks, release run from a clean clone | Release 1.1 |
+| 1.2 | `6845561` | 2026-12-27 | no | SIGNOFF PASS, 30 checks, release run from a clean clone; own clock slew report fails (listed) | Release 1.2 |
+| 1.3 | `a299143` | 2026-12-27 | no | SIGNOFF PASS, 30 checks, release run from a clean clone; own check `floorplan.utilization` fails (listed) | Release 1.3 |
+| 1.4 | `5107a3a` | 2026-12-27 | no | SIGNOFF PASS, 30 checks, release run from a clean clone; own checks `trunk_width` and `floorplan.utilization` (62.4% against 62%) fail, setup margin and receive port skew targets missed (listed) | Balanced gated branches, scan order by branch and one set of views |
 
 ## Targets and results
 
@@ -39,7 +39,7 @@ Figures come from the recorded sign-off of the layout of commit `5fa1edb` (`runs
 | Timing with the metal fill | the same bars with the stream's fill in the extraction, grounded; setup at least release 1.2's +0.240 ns | setup +0.159 ns at the slow corner (+0.202 ns without), hold +0.077 ns, clock pin slew 74.9 ps: the bar of +0.05 ns is met, release 1.2's figure missed, listed | `make fill_timing` |
 | Throughput | one slice every 64 cycles | 64 cycles, back-to-back slices | testbench `+test=workload` |
 | Latency | at most 32 cycles plus one per pass beyond six (34 at eight passes) | 25 cycles | testbench `+test=workload` |
-| Outline | square die within 7 mm2 (6,969,600 um2), 62% utilization | 2640 x 2640 um, 6.97 mm2. The final layout reads 62.4% (1.7484 mm2 of standard cells, spare, tree and hold cells included, over the core less the SRAMs), under the own check's 63% and over the 62% planned (64.2% at release 1.3, 61.3% at release 1.2): missed, listed. The die is pad-limited: its 99 pads take 25 slots a side at 80 um between the corner cells, so the area is unchanged | own check `floorplan.utilization`; placed design: `make check_floorplan_placed` |
+| Outline | square die within 7 mm2 (6,969,600 um2), 62% utilization | 2640 x 2640 um, 6.97 mm2. The final layout reads 62.4% (1.7484 mm2 of standard cells, spare, tree and hold cells included, over the core less the SRAMs), over the 62% planned (64.2% at release 1.3, 61.3% at release 1.2): missed, pending row `floorplan.utilization`. The die is pad-limited: its 99 pads take 25 slots a side at 80 um between the corner cells, so the area is unchanged | own check `floorplan.utilization`; placed design: `make check_floorplan_placed` |
 | Cells | about 105,000, 15 SRAMs planned | 105,925 placed cells with the 1,786 spare cells and 1,765 hold and input delay cells (9,288 at release 1.3, 5,511 at release 1.2), 13 SRAMs (8 lanes + 5) | sign-off, placement; `make handoff` hold_classes.rpt |
 | Static IR drop at the peak | 1.6% per rail at the peak workload (2% at 1.25 times) | 0.199% (2.39 mV) | sign-off, ir |
 | Static IR drop, report | 2% at 1.25 times the peak; idle reported | 0.280% at 1.25 times the peak (0.270% at release 1.3) | `make power_reports` |
@@ -59,12 +59,12 @@ Figures come from the recorded sign-off of the layout of commit `5fa1edb` (`runs
 
 ## Status
 
-Closed: release 1.4 is signed off by its release run (**SIGNOFF PASS**, 30 checks, on a clean clone of `5107a3a`) and its recorded sign-off (29 checks, `runs/signoff.csv`). Every gate's tree is brought to one insertion delay behind the gates, the ungated registers' tree and the receive bus's capture registers to the same, and the tree builder's cells are sized down and back up by their nets (run record Balanced gated branches, scan order by branch and one set of views); the hold and input delay cells fell to 1,765 (9,288 at release 1.3, 5,511 at release 1.2), each class below release 1.2's but the receive inputs' delay cells (238 against 189; the capture registers now sit at the common latency). The scan chains keep each gated branch together (104 links between branches), and the scan shift hold cells fell from 3,812 to 25. One set of Liberty views, sign-off's, named in `flow/views.mk`, is read by synthesis, every layout stage, every own check and the hand-off views; the flow's setup figure lies within a few ps of sign-off's. On the clean clone's identical build every clock pin is within 150 ps at the slow corner with the fill, the timing with the fill passes, the idle share is 10.98%, `make handoff` (1,293 model figures within the bar), `make capture_report`, `make timing_sims` and `make power_reports` pass, and the front-end hash is recorded. The integration notes give release 1.4's model figures.
+Release 1.4 is not signed off. Its release run (**SIGNOFF PASS**, 30 checks, on a clean clone of `5107a3a`) and its recorded sign-off (29 checks, `runs/signoff.csv`) passed every check of the sign-off command, but the own checks `trunk_width` and `floorplan.utilization` fail and stand in `signoff/pending`. Every gate's tree is brought to one insertion delay behind the gates, the ungated registers' tree and the receive bus's capture registers to the same, and the tree builder's cells are sized down and back up by their nets (run record Balanced gated branches, scan order by branch and one set of views); the hold and input delay cells fell to 1,765 (9,288 at release 1.3, 5,511 at release 1.2), each class below release 1.2's but the receive inputs' delay cells (238 against 189; the capture registers now sit at the common latency). The scan chains keep each gated branch together (104 links between branches), and the scan shift hold cells fell from 3,812 to 25. One set of Liberty views, sign-off's, named in `flow/views.mk`, is read by synthesis, every layout stage, every own check and the hand-off views; the flow's setup figure lies within a few ps of sign-off's. On the clean clone's identical build every clock pin is within 150 ps at the slow corner with the fill, the timing with the fill passes, the idle share is 10.98%, `make handoff` (1,293 model figures within the bar), `make capture_report`, `make timing_sims` and `make power_reports` pass, and the front-end hash is recorded. The integration notes give release 1.4's model figures.
 
 Open (those that touch integration are also listed in the integration notes as known misses):
 
-- The own check `trunk_width` fails on the recorded layout: 4 segments of the `core_clk` trunk net `core_clock31685` on Metal5, near (1483, 861) um, were routed at the default width, where the detailed router reported wire of 5 nets that could not keep its non-default rule away from pins and wrote it as taper. The design review (R12) asks for every trunk at twice the minimum width, so `make signoff` ends with a failure status. Not mended in this release.
-- The final layout reads 62.4% utilization, over the 62% planned (under the own check's 63%, which passes on the release run). The own check `floorplan` could not run in the recorded build's folder, which held the placed design as a database alone; it passed on the release run.
+- The own check `trunk_width` fails on the recorded layout: 4 segments of the `core_clk` trunk net `core_clock31685` on Metal5, near (1483, 861) um, were routed at the default width, where the detailed router reported wire of 5 nets that could not keep its non-default rule away from pins and wrote it as taper. The design review (R12) asks for every trunk at twice the minimum width, so `make signoff` ends with a failure status (pending row `trunk_width`).
+- The final layout reads 62.4% utilization, over the 62% that the outline is planned at, so the own check `floorplan.utilization` fails (pending row `floorplan.utilization`).
 - The slow-corner setup margin is +0.202 ns (+0.159 ns with the fill) against release 1.2's +0.250 ns (+0.240 ns), and the receive bus's port register skew 0.234 ns against release 1.2's 0.203 ns. The setup repair after routing took 3,443 buffers in the first ECO round and the layout's setup repair cells take 0.141 mm2 against 0.103 mm2 at release 1.3; larger setup margins in the ECO rounds cost area (63.0% with 300 ps in hand) and broke a later round. One structure, a common latency by delay behind the gates, was carried through with its settings; a second (gates assigned by data flow, or one latency reached by the tree builder's own balancing) was not built.
 - The router sets aside the trunk rule of a `tap_tck` hop net for its guides where it runs through the crowded channel at an SRAM's east end; the flow now prints such nets instead of stopping, and the rule stays on the net.
 - The timing models read the output bus pessimistic by the clock reconvergence credit that flat timing takes and a model can't, and the reset bounds at `rst_n` and `tap_trst_n`, which ignore the clock latency, can't be carried by an arc: a user times them by the flat figures that the integration notes give. The models' late clock-to-output arcs lie a few ps above flat timing for a cause not found, and their `IOVDD` voltage map reads the core voltage.
