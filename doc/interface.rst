@@ -122,14 +122,14 @@ Rules of acceptance
 
 A slice is *in flight* from its first word until its last pass has read the coefficient SRAMs (see the specification's pipeline section). A packet whose header arrives while a slice from the input bus is in flight, or while memory BIST is requested or runs, is dropped whole and counted in ``packets_dropped``. A packet with an invalid operation or target is counted there too. Each dropped packet counts once. A host that sends a packet 12 or more ``rx_clk`` cycles after the last word of a slice has it accepted. A packet sent directly behind a slice is dropped. Between those two points either outcome can occur, and ``packets_dropped`` tells which.
 
-One read may be outstanding. A read packet that arrives while the readback frame of an earlier read has not ended is dropped and counted in ``reads_dropped``. A read that is dropped for any other reason counts in ``packets_dropped`` only. A host that has had no readback frame 200 cycles after its read was sent can take the read as dropped and send it again. Header bits 35:12 are ignored, and so are the count and any data words of a read. Addresses wrap within 12 bits. A packet cut short by a new first word is not counted.
+One read may be outstanding. A read packet that arrives while the readback frame of an earlier read has not ended is dropped and counted in ``reads_dropped``. A read that is dropped for any other reason counts in ``packets_dropped`` only. A read dropped for a slice in flight or for memory BIST counts there even while an earlier read is outstanding. A host that has had no readback frame 200 cycles after its read was sent can take the read as dropped and send it again. Header bits 35:12 are ignored, and so are the count and any data words of a read. Addresses wrap within 12 bits. A packet cut short by a new first word is not counted.
 
 A first word ends any unfinished frame. An unfinished slice is then discarded and counted in ``slices_discarded``. It produces no list and is no longer in flight, and the new frame is handled normally. A slice whose first word arrives while memory BIST is requested or runs is discarded whole and counted in ``slices_discarded``. A memory BIST request also ends an unfinished frame, as a first word would.
 
 Output bus
 ----------
 
-``tx_clk`` is ``core_clk`` divided by 2. It runs while the core is out of reset and is held low in reset. ``tx_data`` and ``tx_ctrl`` change only on the ``core_clk`` edge at which ``tx_clk`` falls, so each word is stable for two cycles around a rising edge of ``tx_clk``, where the receiver samples it. Between frames ``tx_ctrl`` and ``tx_data`` are zero. ``tx_ctrl[0]`` is high on every word of a frame, ``tx_ctrl[1]`` on its first word, and ``tx_ctrl[2]`` on every word of a readback frame.
+``tx_clk`` is ``core_clk`` divided by 2. It runs while the core is out of reset and is held low in reset. ``tx_data`` and ``tx_ctrl`` change only on the ``core_clk`` edge at which ``tx_clk`` falls, so each word is stable for two cycles around a rising edge of ``tx_clk``, where the receiver samples it. Between frames ``tx_ctrl`` and ``tx_data`` are zero. The words of a frame follow each other with no gap. ``tx_ctrl[0]`` is high on every word of a frame, ``tx_ctrl[1]`` on its first word, and ``tx_ctrl[2]`` on every word of a readback frame.
 
 List frames
 ~~~~~~~~~~~
@@ -186,7 +186,7 @@ Candidates are ranked by valid bit, then calibrated ET, then lower seed index, s
 Registers
 ---------
 
-Every register resets to zero except where stated. SRAM contents are not reset.
+Every register resets to zero except where stated. Writes to read-only registers and bits are ignored. SRAM contents are not reset.
 
 .. list-table:: Lane registers (targets 0 to ``NUM_LANES`` - 1, and 15 for writes)
    :header-rows: 1
@@ -265,13 +265,13 @@ The spy buffer holds 32 slots of one slice each. Slot ``j`` word ``w`` is at add
      - nothing is recorded or played
    * - record
      - 1
-     - every slice from the input bus is written into the next slot in turn, slot 0 first after reset, and a discarded slice leaves its slot to be written again
+     - every slice from the input bus is written into the next slot in turn, slot 0 first after reset or after the buffer is emptied. A discarded slice leaves its slot, with the words that it wrote, to be written again, and the slice that the slot held is no longer recorded.
    * - frozen
      - 2
      - the buffer is kept as it is
    * - playback
      - 3
-     - the recorded slots are played into the tower grid, oldest first and in a loop, at most one slice every 64 cycles. Slices from the input bus are ignored (not counted), while packets are still accepted.
+     - the recorded slots are played into the tower grid, oldest first and in a loop, at most one slice every 64 cycles. Slices from the input bus are ignored (not counted), while packets are still accepted. The first word of a slice from the input bus still ends an unfinished packet.
 
 A played slice is processed like a slice from the input bus and gives a list. In playback a slice from the input bus never counts as in flight. A played slice starts (its bank swap) only while no packet is in progress. A packet whose header arrives between a played slice's swap and the cycle in which that slice's last pass has read its coefficients, at most ``PASSES`` + 3 cycles, waits in the FIFO until then and is then handled. The 16-entry FIFO holds every word that arrives meanwhile, at every lane count. A word that meets a full FIFO is dropped, and the frame it belongs to ends as if cut off and is counted. A write to the spy control takes effect at once, except that leaving playback waits for the played slice that is being loaded. With no slot recorded, playback plays nothing. Entering record from another state empties the buffer, and a write of the current state changes nothing.
 
@@ -325,7 +325,7 @@ Resets
      - the TAP, to Test-Logic-Reset with IDCODE, and the start bit to 0
      - everything else, and a running memory BIST finishes
 
-``rst_n`` is asserted asynchronously in every domain. The core side leaves reset two ``core_clk`` edges after ``rst_n`` rises, and the receive side two ``rx_clk`` edges after that, so the FIFO never takes a word that its reader would miss. Because each release passes a synchronizer, it can take one edge more than that. A word sampled at the fifth rising edge of ``rx_clk`` after the third ``core_clk`` rising edge that follows the rise of ``rst_n``, or later, is accepted. A word sampled at or before the second ``rx_clk`` rising edge after the rise of ``rst_n`` is dropped. While ``rx_clk`` is stopped the receive side stays in reset and the core runs. In reset ``tx_ctrl`` and ``tx_data`` are zero and ``tx_clk`` is low, and a frame that ``rst_n`` cuts short simply stops. While ``tap_trst_n`` is low the TAP holds Test-Logic-Reset. The host releases it with ``tap_tms`` high, so the TAP stays in Test-Logic-Reset whichever ``tap_tck`` edge first sees the release, and the first ``tap_tck`` rising edge after it rises is taken normally. In test mode the reset synchronizers are bypassed, and ``tx_data[11:8]``, ``tx_ctrl`` and ``tx_clk`` carry no defined value.
+``rst_n`` is asserted asynchronously in every domain. The core side leaves reset two ``core_clk`` edges after ``rst_n`` rises, and the receive side two ``rx_clk`` edges after that, so the FIFO never takes a word that its reader would miss. Because each release passes a synchronizer, it can take one edge more than that. A word sampled at the fifth rising edge of ``rx_clk`` after the third ``core_clk`` rising edge that follows the rise of ``rst_n``, or later, is accepted. A word sampled at or before the second ``rx_clk`` rising edge after the rise of ``rst_n`` is dropped. While ``rx_clk`` is stopped the receive side stays in reset and the core runs. In reset ``tx_ctrl`` and ``tx_data`` are zero and ``tx_clk`` is low, and a frame that ``rst_n`` cuts short simply stops. While ``tap_trst_n`` is low the TAP holds Test-Logic-Reset. The host releases it with ``tap_tms`` high, so the TAP stays in Test-Logic-Reset whichever ``tap_tck`` edge first sees the release, and the first ``tap_tck`` rising edge after it rises is taken normally. Test-Logic-Reset reached through ``tap_tms`` leaves the start bit as it is. In test mode the reset synchronizers are bypassed, and ``tx_data[11:8]``, ``tx_ctrl`` and ``tx_clk`` carry no defined value.
 
 Where requests meet
 -------------------
@@ -341,6 +341,8 @@ Where requests meet
      - old frame ends, and an unfinished slice is discarded and counted
    * - read while a read is outstanding
      - new read dropped, ``reads_dropped`` counts it
+   * - a read whose frame waits, and a later packet that writes the same register
+     - the read returns the value before the write, since packets are handled in order
    * - list ready during a readback frame
      - list waits for the frame's end
    * - readback ready while a list is waiting or due
@@ -353,6 +355,8 @@ Where requests meet
      - held until the played slice has read its coefficients
    * - spy control write while a played slice loads
      - takes effect after that slice
+   * - a write of playback while leaving playback waits for the played slice being loaded
+     - the leave is cancelled, and playback goes on with the next slot
    * - list buffer write and a read of the list buffer
      - the write goes first and the read follows one cycle later, returning the new word if the addresses are equal
    * - ``rst_n`` during memory BIST

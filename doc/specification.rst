@@ -13,7 +13,7 @@ Rosetown-TCAL is the tau energy calibrator and sorter of the Level-1 calorimeter
    * - core
      - ``rosetown_core``
    * - sizing parameter
-     - ``NUM_LANES``, 4 to 12, default 10
+     - ``NUM_LANES``, 4 to 12, default 8
    * - passes per slice
      - ``PASSES = ceil(60 / NUM_LANES)``
    * - timing modes
