@@ -352,12 +352,12 @@ puts "clock network held: [llength $clock_nets] nets, [llength $clock_cells] cel
 
 # setup, then hold at both corners
 estimate_parasitics -placement
-# setup with 200 ps in hand towards the 250 ps that the specification keeps at sign-off, whose views the flow reads
+# setup with 200 ps in hand for the routes to come
 repair_timing -setup -setup_margin 0.2 -skip_last_gasp
 write_db $::env(FLOW_DIR)/4_2_cts_setup.odb
 source $::env(ROOT)/flow/hold_padding.tcl
 raise_sram_hold_margin
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.05 {*}$::hold_repair_options
 pad_hold_ends 0.05
 detailed_placement
 check_placement -verbose

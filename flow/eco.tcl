@@ -182,15 +182,16 @@ if {$setup < 0.05 || $hold < 0 || $electrical > 0 || $markers > 0 || [llength $l
     source $::env(ROOT)/flow/useful_skew.tcl
     delay_routed_sram_captures 0.1 0.3
 
-    # margins against sign-off's limits of 300 fF and the slew tables, and 100 ps of setup in hand, since rerouting the
-    # repaired nets took back up to 50 ps. The flow times with sign-off's views, so the margin is sign-off's own. With
-    # 300 ps in hand the first round took 4,696 buffers (2.1% of the area) and the layout read 63.0% utilization
+    # margins against sign-off's limits of 300 fF and the slew tables, and 150 ps of setup in hand: rerouting the
+    # repaired nets took back up to 50 ps, and the metal fill takes about 45 ps more. The flow times with sign-off's
+    # views, so the margin is sign-off's own. With 300 ps in hand the first round took 4,696 buffers (2.1% of the area)
+    # and the layout read 63.0% utilization
     set extra [expr {[info exists ::repair_design_extra] ? $::repair_design_extra : {}}]
     repair_design -cap_margin 15 -slew_margin 10 {*}$extra
-    repair_timing -setup -setup_margin 0.1
+    repair_timing -setup -setup_margin 0.15
     source $::env(ROOT)/flow/hold_padding.tcl
     raise_sram_hold_margin
-    repair_timing -hold -hold_margin 0.05
+    repair_timing -hold -hold_margin 0.05 {*}$::hold_repair_options
     pad_hold_ends 0.05
     detailed_placement
     global_route -end_incremental

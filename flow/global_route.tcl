@@ -31,11 +31,11 @@ global_route -congestion_report_file $::env(FLOW_DIR)/5_1_congestion.rpt -allow_
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -cap_margin 10 -slew_margin 10
-# setup with 200 ps in hand towards the 250 ps that the specification keeps at sign-off, whose views the flow reads
+# setup with 200 ps in hand for the detailed routes to come
 repair_timing -setup -setup_margin 0.2
 source $::env(ROOT)/flow/hold_padding.tcl
 raise_sram_hold_margin
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.05 {*}$::hold_repair_options
 pad_hold_ends 0.05
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/5_1_congestion.rpt
