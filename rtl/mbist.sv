@@ -64,9 +64,10 @@ module mbist #(
 
     assign start_edge = start_synchronized & ~start_previous;
 
-    assign finish = (phase == SETTLE) & (count[1:0] == 2'd3);
+    assign finish = (phase == SETTLE) & count[2];
 
-    // busy and the end pulse stay on the ungated clock
+    // busy and the end pulse stay on the ungated clock. the tap synchronizes busy and done as one pair, so done rises
+    // a cycle before busy falls and falls a cycle after busy rises, and the pair never shows neither across a test
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             busy      <= 1'b0;
@@ -173,14 +174,16 @@ module mbist #(
                     end
                 end
                 default: begin
-                    // settle, then load the status
+                    // settle, load the status, then end a cycle later
                     count <= count + 8'd1;
-                    if (finish) begin
-                        phase     <= IDLE;
-                        running   <= 1'b0;
+                    if (count[1:0] == 2'd3) begin
                         done      <= 1'b1;
                         fail_any  <= |fails;
                         fail_bits <= fails;
+                    end
+                    if (finish) begin
+                        phase   <= IDLE;
+                        running <= 1'b0;
                     end
                 end
             endcase

@@ -37,7 +37,8 @@ module tap (
     logic [3:0]  instruction;
     logic [31:0] data_shift;
     logic [1:0]  status_synchronized;
-    logic        done_seen;
+    logic        status_done;
+    logic        status_running;
     logic [17:0] fail_capture;
     logic [19:0] status_view;
 
@@ -90,9 +91,10 @@ module tap (
         end
     end
 
-    // done and running cross through a two-flop synchronizer. the fail bits are sampled
-    // straight from mbist_status on the edge where done is first seen, because mbist holds
-    // them from the setting of done until the next start, which only this tap can request.
+    // busy and done cross as one pair through a two-flop synchronizer. mbist changes them a core cycle apart and
+    // never has both low from a start to the end of its test, so done reads as set whenever it is seen and running
+    // is busy alone. the fail bits are taken straight from mbist_status while the synchronized done is 0, so the
+    // last load is at the edge where it rises, after mbist set them, and they stay still until the next start
     synchronizer #(
         .WIDTH      (2),
         .RESET_VALUE(2'b00)
@@ -103,27 +105,23 @@ module tap (
         .data_out(status_synchronized)
     );
 
+    assign status_done    = status_synchronized[0];
+    assign status_running = status_synchronized[1] & ~status_synchronized[0];
+
     always_ff @(posedge tck or negedge trst_n) begin
         if (!trst_n) begin
-            done_seen    <= 1'b0;
             fail_capture <= '0;
-        end else begin
-            done_seen <= status_synchronized[0];
-            if (!status_synchronized[0]) begin
-                fail_capture <= '0;
-            end else if (!done_seen) begin
-                fail_capture <= mbist_status[19:2];
-            end
+        end else if (!status_done) begin
+            fail_capture <= mbist_status[19:2];
         end
     end
 
-    assign status_view = {fail_capture, status_synchronized[1], done_seen};
+    assign status_view = {status_done ? fail_capture : 18'd0, status_running, status_done};
 
     // data registers share one shift register
     always_ff @(posedge tck or negedge trst_n) begin
         if (!trst_n) begin
-            data_shift  <= '0;
-            mbist_start <= 1'b0;
+            data_shift <= '0;
         end else begin
             if (tap_state == CAPTURE_DR) begin
                 case (instruction)
@@ -139,9 +137,6 @@ module tap (
                     default:      data_shift[0] <= tdi;
                 endcase
             end
-            if ((tap_state == UPDATE_DR) && (instruction == MBIST_CONTROL)) begin
-                mbist_start <= data_shift[0];
-            end
         end
     end
 
@@ -153,6 +148,16 @@ module tap (
             tdo <= instruction_shift[0];
         end else begin
             tdo <= data_shift[0];
+        end
+    end
+
+    // start bit, latched on the falling edge of tck in Update-DR as IEEE 1149.1 has it, so the request stands even
+    // if tck stops low there. Test-Logic-Reset leaves it, tap_trst_n clears it
+    always_ff @(negedge tck or negedge trst_n) begin
+        if (!trst_n) begin
+            mbist_start <= 1'b0;
+        end else if ((tap_state == UPDATE_DR) && (instruction == MBIST_CONTROL)) begin
+            mbist_start <= data_shift[0];
         end
     end
 

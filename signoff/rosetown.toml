@@ -56,7 +56,7 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core.u_rx_fifo.write_gray", "u_core.u_rx_fifo.read_gray", "u_core.u_tap.mbist_start", "u_core.u_mbist.busy", "u_core.u_mbist.done"]
-reason = "Gray-coded FIFO pointers between rx_clk and core_clk, the BIST start level from the TAP, and the BIST busy and done levels back to it"
+reason = "Gray-coded FIFO pointers between rx_clk and core_clk, the BIST start level from the TAP, and the BIST busy and done levels back to it as one pair whose bits change a core cycle apart"
 
 [[crossing]]
 scheme = "qualified"
@@ -67,7 +67,7 @@ reason = "a FIFO word is read only after the synchronized write pointer shows it
 scheme = "qualified"
 from = ["u_core.u_mbist.fail_any", "u_core.u_mbist.fail_bits"]
 to = ["u_core.u_tap.fail_capture"]
-reason = "the failure bits stand still once done is set, and the TAP captures them only after its synchronized done is seen"
+reason = "the failure bits stand still once done is set, and the TAP loads them only while its synchronized done is clear, last at the edge where it rises"
 
 [[crossing]]
 scheme = "reset"
