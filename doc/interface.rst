@@ -304,7 +304,9 @@ SRAM ``k`` is lane ``k``'s coefficient SRAM for ``k`` below ``NUM_LANES``, then 
 Memory BIST
 ~~~~~~~~~~~
 
-A rising edge of the MBIST_CONTROL start bit (0 to 1, at Update-DR) requests a test. The request ends any unfinished frame. The test starts once no slice is in flight, no packet is in progress and no list or readback frame is waiting or being sent. It then runs March C- on every SRAM at once, at the ``core_clk`` rate, and ends within 3,000 cycles of its start. A further rising edge of the start bit while a test is requested or runs is ignored. While it is requested or runs, frames that start are dropped and counted as the rules of acceptance say, and playback pauses. When it ends every SRAM holds zeros, the spy buffer is empty, and the coefficients must be written again. The status keeps done and the failures until the next start or ``rst_n``. A start bit that is already 1 when the core leaves reset starts nothing.
+The MBIST_CONTROL start bit is latched on the falling edge of ``tap_tck`` in Update-DR, and its rising edge (0 to 1) requests a test. The request reaches the core within five ``core_clk`` cycles of that edge, so ``tap_tck`` may stop low in Update-DR. The request ends any unfinished frame. The test starts once no slice is in flight, no packet is in progress and no list or readback frame is waiting or being sent. It then runs March C- on every SRAM at once, at the ``core_clk`` rate, and ends within 3,000 cycles of its start. A further rising edge of the start bit while a test is requested or runs is ignored. While it is requested or runs, frames that start are dropped and counted as the rules of acceptance say, and playback pauses. When it ends every SRAM holds zeros, the spy buffer is empty, and the coefficients must be written again. The status keeps done and the failures until the next start or ``rst_n``. A start bit that is already 1 when the core leaves reset starts nothing.
+
+MBIST_STATUS shows running from the request to the end of the test and done from then on. The failure bits are valid with done and read 0 without it. No capture reads running and done together, and none between them reads neither. The status passes a two-flop synchronizer on ``tap_tck``, so a change reaches the register at the second rising edge of ``tap_tck`` after it. A DR scan from Run-Test/Idle captures at its third rising edge and therefore shows every change made before the scan began, also one made while ``tap_tck`` was stopped, such as the clearing by ``rst_n``.
 
 Resets
 ------

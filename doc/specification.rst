@@ -101,7 +101,7 @@ Every mode defines all four clocks.
      - ``core_clk``
      - chip reset, in ``func`` and ``bist`` only
 
-Every crossing except the MBIST failure bits ends in a two-flop synchronizer. The crossing paths carry a maximum delay of one core period (6.451 ns) without clock latency and no hold check. The bound keeps a Gray pointer's bits within one capture edge of each other and keeps the synchronizer delay that the pipeline counts. No crossing is a blanket false path or a clock group. The TAP samples the MBIST status through synchronizers on ``done`` and ``running`` and takes the failure bits only once it has seen ``done`` set, because they stay still from then on.
+Every crossing except the MBIST failure bits ends in a two-flop synchronizer. The crossing paths carry a maximum delay of one core period (6.451 ns) without clock latency and no hold check. The bound keeps a Gray pointer's bits within one capture edge of each other and keeps the synchronizer delay that the pipeline counts. No crossing is a blanket false path or a clock group. The TAP launches the MBIST start bit on the falling edge of ``tap_tck``. It synchronizes ``busy`` and ``done`` of ``mbist`` as one pair. ``mbist`` sets ``done`` a cycle before it clears ``busy`` and clears ``done`` a cycle after it sets ``busy``, so the pair changes one bit at a time, and the crossing bound keeps the bits arriving in that order. The TAP reads done from the pair and running from ``busy`` with ``done`` clear, so from a start to the end of a test every capture shows running or done, never neither. The failure bits are loaded while the synchronized ``done`` is clear, so their last load is at the edge where it rises, after ``mbist`` set them, and they stay still until the next start.
 
 .. list-table:: Port timing
    :header-rows: 1
@@ -468,7 +468,7 @@ Test
    * - flops scanned
      - every ``core_clk`` and ``rx_clk`` flop, the ``rx_clk`` flops shifting on ``core_clk`` through the test clock mux
    * - flops not scanned
-     - the TAP
+     - the TAP, including its two falling-edge registers (``tap_tdo`` and the MBIST start bit), which take ``tap_tck`` through an inverter
    * - chains
      - eight, balanced within one flop
    * - scan in, scan out
@@ -484,7 +484,7 @@ Test
 
 In test mode ``rosetown_core`` takes the scan inputs from the ``rx_data[7:0]`` pads and drives ``tx_data[7:0]`` from the chain ends. The scan order takes the receive registers first, then the core's; within each domain it keeps the registers of one gated branch (those behind one clock gate, or behind no gate) together, in bands 40 um high that alternate their direction, and takes the branches one after another from the receive corner, each time the nearest by the centre of its registers. The eight chains are then cut from that order, balanced within one flop. A link between two branches is timed across two clock trees in mode shift and needed hold cells for their skew; a link inside one branch shares the gate and most of its tree. The order by location alone left 6,063 links between branches, this order 104 (scan stitching log of the release build). Stitching by place within a branch keeps the chains short in a floorplan whose Metal5 is already crowded. A synchronizer's first stage captures an asynchronous value, and at the end of a chain that value would reach the scan-out pad with no stage to settle in.
 
-Memory BIST runs March C- on every SRAM at once at the ``core_clk`` rate: up or down (w0), up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0), up or down (r0). At one access a cycle that is 10 accesses for each of 256 addresses, 2,560 cycles, and about 2,600 with the idle cycles around the mode change and the last compares. A rising edge of the start bit raises ``request``. ``slice_ctrl`` grants the SRAMs once no frame is open, no slice is in flight, no packet is in progress and nothing waits for the output bus. From the request until the end of the test, a frame whose first word arrives is dropped whole and counted, and playback pauses. Each collar's registered mode is ORed into the enable of the clock gate of its SRAM and read-data register, so the clock runs through the test. The collar compares the owner's read-data register two cycles after it issued the read, and its failure flag is sticky until the mode rises again. At the end all SRAMs hold zeros, the spy buffer is empty, and the coefficients must be written again.
+Memory BIST runs March C- on every SRAM at once at the ``core_clk`` rate: up or down (w0), up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0), up or down (r0). At one access a cycle that is 10 accesses for each of 256 addresses, 2,560 cycles, and about 2,600 with the idle cycles around the mode change and the last compares. The TAP latches the start bit on the falling edge of ``tap_tck`` in Update-DR, as IEEE 1149.1 has it for a register's parallel output. Its rising edge passes the start synchronizer and the edge detector, sets ``busy`` at the third ``core_clk`` edge after it and raises ``request`` at the fourth, or one edge later where the first stage resolves late. ``slice_ctrl`` grants the SRAMs once no frame is open, no slice is in flight, no packet is in progress and nothing waits for the output bus. From the request until the end of the test, a frame whose first word arrives is dropped whole and counted, and playback pauses. Each collar's registered mode is ORed into the enable of the clock gate of its SRAM and read-data register, so the clock runs through the test. The collar compares the owner's read-data register two cycles after it issued the read, and its failure flag is sticky until the mode rises again. At the end all SRAMs hold zeros, the spy buffer is empty, and the coefficients must be written again.
 
 .. list-table:: BIST bus
    :header-rows: 1
@@ -932,9 +932,9 @@ The testbench drives the pins of ``rosetown`` and checks every list, readback fr
    * - ``clocks``
      - ``rx_clk`` up to 2% off half of ``core_clk``, at random phases
    * - ``bist``
-     - memory BIST through the TAP, its start rules, and zeros in every lane SRAM afterwards
+     - memory BIST through the TAP, its start rules, a start with ``tap_tck`` stopped low in Update-DR, and zeros in every lane SRAM afterwards
    * - ``bist_faults``
-     - memory BIST twice with the four faults below injected, and a status that names exactly the failing SRAMs
+     - memory BIST with the four faults below injected, a status that names exactly the failing SRAMs, a capture at the first ``tap_tck`` edge that shows a test ended, and the status after ``rst_n`` with ``tap_tck`` stopped
    * - ``test_mode``
      - test mode with ``rx_clk`` stopped: packets taken on the rising edge of ``core_clk`` only, a reset with ``core_clk`` stopped throughout, and the return to functional mode without a reset
    * - ``frames``
