@@ -65,7 +65,9 @@ module cfg_decoder #(
     logic                 bus_write;
     logic                 bus_read;
     logic                 bus_loaded;
-    logic                 bus_loaded_read;
+    logic                 read_wake;
+    logic                 spy_write;
+    logic [1:0]           spy_request;
     logic [NUM_LANES-1:0] lane_one_hot;
     logic                 read_waiting;
     logic                 read_now;
@@ -101,7 +103,7 @@ module cfg_decoder #(
     assign bus_read          = start_read & header_lane & (header_address[11:9] == 3'd0);
 
     for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane_select
-        assign lane_one_hot[lane] = (bus_read ? header_target : write_target) == 4'(lane);
+        assign lane_one_hot[lane] = header_target == 4'(lane);
     end
 
     // read sources
@@ -115,7 +117,7 @@ module cfg_decoder #(
     always_comb begin
         case (header_address)
             12'h000: chip_data = IDENTITY;
-            12'h001: chip_data = {44'd0, spy_state, spy_state_request};
+            12'h001: chip_data = {44'd0, spy_state, spy_request};
             12'h002: chip_data = {slices_discarded, reads_dropped, packets_dropped};
             12'h003: chip_data = {16'd0, lists_sent};
             12'h004: chip_data = {47'd0, bist_ended};
@@ -145,7 +147,7 @@ module cfg_decoder #(
     assign slices_discarded_sum   = {1'b0, slices_discarded} + {15'd0, slices_discarded_count};
 
     // asleep between packets
-    assign clock_enable = packet_valid | packet_abort | packet_dropped | slice_discarded | slice_refused | readback_done | bist_done | config_wake | read_waiting;
+    assign clock_enable = packet_valid | packet_abort | packet_dropped | slice_discarded | slice_refused | readback_done | bist_done | config_write | read_waiting;
 
     clock_gate u_clock_gate (
         .clock      (clock),
@@ -157,11 +159,11 @@ module cfg_decoder #(
     // write packets
     always_ff @(posedge gated_clock or negedge reset_n) begin
         if (!reset_n) begin
-            write_active      <= 1'b0;
-            write_target      <= '0;
-            write_remaining   <= '0;
-            write_address     <= '0;
-            spy_state_request <= '0;
+            write_active    <= 1'b0;
+            write_target    <= '0;
+            write_remaining <= '0;
+            write_address   <= '0;
+            spy_request     <= '0;
         end else begin
             if (start_write) begin
                 write_active    <= 1'b1;
@@ -175,39 +177,46 @@ module cfg_decoder #(
                 write_remaining <= write_remaining - 4'd1;
                 write_address   <= write_address + 12'd1;
             end
-            if (write_word && write_target == TARGET_CHIP && write_address == 12'h001) begin
-                spy_state_request <= packet_data[1:0];
+            if (spy_write) begin
+                spy_request <= packet_data[1:0];
             end
         end
     end
 
-    // configuration bus
+    // the spy buffer takes a new state in the cycle of its write, so the next first word meets it
+    assign spy_write         = write_word & (write_target == TARGET_CHIP) & (write_address == 12'h001);
+    assign spy_state_request = spy_write ? packet_data[1:0] : spy_request;
+
+    // configuration bus, one word a cycle
+    // The lanes are selected from the header on, and a written word wakes them in its own cycle, so their gates are
+    // open for the strobe in the next. A read wakes them for the two cycles of its address and strobe.
     always_ff @(posedge gated_clock or negedge reset_n) begin
         if (!reset_n) begin
-            config_select   <= '0;
-            config_address  <= '0;
-            config_data     <= '0;
-            bus_loaded      <= 1'b0;
-            bus_loaded_read <= 1'b0;
-            config_wake     <= 1'b0;
-            config_write    <= 1'b0;
-            config_read     <= 1'b0;
+            config_select  <= '0;
+            config_address <= '0;
+            config_data    <= '0;
+            bus_loaded     <= 1'b0;
+            read_wake      <= 1'b0;
+            config_write   <= 1'b0;
+            config_read    <= 1'b0;
         end else begin
+            if (start_write || bus_read) begin
+                config_select <= (header_target == TARGET_ALL) ? '1 : lane_one_hot;
+            end
             if (bus_write) begin
-                config_select  <= (write_target == TARGET_ALL) ? '1 : lane_one_hot;
                 config_address <= write_address[8:0];
                 config_data    <= packet_data;
             end else if (bus_read) begin
-                config_select  <= lane_one_hot;
                 config_address <= header_address[8:0];
             end
-            bus_loaded      <= bus_write | bus_read;
-            bus_loaded_read <= bus_read;
-            config_wake     <= bus_write | bus_read | bus_loaded;
-            config_write    <= bus_loaded & ~bus_loaded_read;
-            config_read     <= bus_loaded & bus_loaded_read;
+            bus_loaded   <= bus_read;
+            read_wake    <= bus_read | bus_loaded;
+            config_write <= bus_write;
+            config_read  <= bus_loaded;
         end
     end
+
+    assign config_wake = bus_write | read_wake;
 
     // reads and the readback register
     always_ff @(posedge gated_clock or negedge reset_n) begin
@@ -271,6 +280,6 @@ module cfg_decoder #(
         end
     end
 
-    assign packet_busy = write_active | config_wake | read_waiting;
+    assign packet_busy = write_active | config_write | read_waiting;
 
 endmodule

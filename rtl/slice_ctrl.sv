@@ -124,8 +124,12 @@ module slice_ctrl #(
         if (head_header && played_hold) begin
             stall = 1'b1;
         end
-        // the word register carries one packet word every second cycle, and played words go first
-        if (head_packet_word && (packet_valid || play_valid)) begin
+        // a slice's first word waits while a packet word is decoded, so a spy control write has set the state it meets
+        if (head_slice && packet_valid) begin
+            stall = 1'b1;
+        end
+        // played words go first into the word register
+        if (head_packet_word && play_valid) begin
             stall = 1'b1;
         end
     end
@@ -298,8 +302,8 @@ module slice_ctrl #(
         end
     end
 
-    // readback frames wait only for slices from the input bus
-    assign slice_pending = open_slice | (swap_pending & ~pending_played) | ((step != 5'd0) & ~compute_played);
+    // readback frames wait only for complete slices from the input bus
+    assign slice_pending = (swap_pending & ~pending_played) | ((step != 5'd0) & ~compute_played);
     assign pipeline_busy = open_slice | played_open | swap_pending | (step != 5'd0);
 
     // playback pacing and memory test grant
