@@ -84,7 +84,8 @@
       "+test=bist",
       "+test=bist_faults +sram_stuck=u_list_buffer +sram_coupling=g_lane0 +sram_recovery=g_sram0 +sram_last=g_sram2",
       "+test=test_mode",
-      "+test=frames"
+      "+test=frames",
+      "+test=back_to_back"
     ]
   },
   "spec": "doc/specification.rst",
