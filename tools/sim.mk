@@ -136,3 +136,29 @@ scan_timing: $(SIM_DIR)/final.v $(TIMING_CORNERS:%=$(SDF_DIR)/rosetown_%_shift.s
 	@$(foreach corner,$(TIMING_CORNERS),$(call timing_sim,$(SIM_DIR)/final.v $(SCAN_CAPTURE_BENCH),$(corner),\
 		scan_capture_tb.dut,$(SDF_DIR)/rosetown_$(corner)_shift.sdf,$(SIM_DIR)/scan_timing/$(corner));)
 	@tclsh tools/timing_sim.tcl scan_timing $(SIM_DIR)/scan_timing $(TIMING_CORNERS)
+
+# one testbench run at every lane count, outside sign-off, whose bench keeps the design's parameters
+LANE_COUNTS ?= 4 5 6 7 8 9 10 11 12
+LANE_TEST ?= back_to_back
+LANE_DIR := $(ROOT)/build/lane_runs
+LANE_MODELS = $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(SIM_KIT)/sg13g2_io/verilog/sg13g2_io.v tb/sram_models.sv
+
+.PHONY: lane_runs
+lane_runs:
+	@rm -rf $(LANE_DIR)
+	@mkdir -p $(LANE_DIR)
+	@tclsh signoff/checks/bench_files.tcl $(SIM_DESIGN) > $(LANE_DIR)/bench.f
+	@status=0; \
+	for lanes in $(LANE_COUNTS); do \
+		log=$(LANE_DIR)/lanes_$$lanes.log; \
+		$(PIN) poppy sim +define+FUNCTIONAL +define+ROSETOWN_LANES=$$lanes --threads $(SIM_THREADS) \
+			--build-threads $(SIM_THREADS) --seed $(SIM_SEED) --timescale 1ns/1ps $(LANE_MODELS) $(RTL_FILES) \
+			-f $(LANE_DIR)/bench.f --top rosetown_tb +test=$(LANE_TEST) +period_ns=6.451 > $$log 2>&1; \
+		if [ $$? -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log; then \
+			echo "lane_runs: $$lanes lanes pass"; \
+		else \
+			echo "lane_runs: $$lanes lanes FAIL, see $$log"; status=1; \
+		fi; \
+	done; \
+	exit $$status
