@@ -157,7 +157,7 @@ A slice with fewer than eight local maxima fills the remaining candidates with v
 Readback frames
 ~~~~~~~~~~~~~~~
 
-A read returns a frame of 7 words. Word 0 holds the address of the read (bits 11 to 0), and words 1 to 6 hold the 72-bit zero-extended read data, most significant word first. A readback frame starts only when no list is waiting and no accepted slice has yet to send its list, so lists keep their latency bound.
+A read returns a frame of 7 words. Word 0 holds the address of the read (bits 11 to 0), and words 1 to 6 hold the 72-bit zero-extended read data, most significant word first. A readback frame starts only when no list is waiting and no complete input-bus slice has yet to send its list, so lists keep their latency bound. A slice that is still arriving holds no readback frame, so slices that follow a read, back to back or cut short, do not delay its frame.
 
 Timing figures
 ~~~~~~~~~~~~~~

@@ -247,10 +247,10 @@ All signals between units are on ``core_clk`` and active high. Outputs that cros
      - Timing
    * - ``cfg_decoder`` to lanes
      - ``config_select[NUM_LANES-1:0]``, ``config_address[8:0]``, ``config_data[47:0]``
-     - registered, stable from the rise of ``config_wake`` through the strobe
+     - registered, the select from the packet's header on, the address and data with the wake of a read and in the strobe cycle of a write
    * - ``cfg_decoder`` to lanes
      - ``config_wake``, ``config_write``, ``config_read``
-     - wake in the cycle before the strobe and in the strobe cycle, strobes one cycle long, a read selects one lane
+     - wake in the cycle before each strobe and in a read's strobe cycle, strobes one cycle long, a write strobe in every cycle at most, a read selects one lane
    * - lanes to ``cfg_decoder``
      - ``config_read_data[47:0]``, ``config_read_valid``
      - exactly 4 cycles after the read strobe (``CONFIG_READ_DEPTH``), zero outside the valid cycle so that the lanes can be ORed
@@ -259,7 +259,7 @@ All signals between units are on ``core_clk`` and active high. Outputs that cros
      - data at most 8 cycles after the request
    * - ``cfg_decoder`` to ``spy_buffer``
      - ``state_request[1:0]``, ``state[1:0]``
-     - spy control register bits 1:0 out, current state back
+     - requested state out from the cycle of the spy control write's data word, current state back
 
 .. list-table:: Spy, list and test paths
    :header-rows: 1
@@ -426,9 +426,15 @@ Packets are accepted only while no input slice is in flight. The lanes' bin regi
 
 A packet header follows the slice's last word through the same capture register, FIFO and synchronizer, so it reaches ``slice_ctrl`` two core cycles later for every ``rx_clk`` cycle between them, less at most one cycle for the synchronizer's phase. In flight ends ``PASSES + 5`` cycles after ``slice_ctrl`` reads the slice's last word (grid write, swap, the first pass in the third cycle, the further passes, and two cycles to the SRAM's address edge). That is 20 cycles at four lanes, the worst case. Twelve ``rx_clk`` cycles at the fastest allowed ``rx_clk``, 2% above half of ``core_clk``, are 23.5 core cycles, or 22.5 after the synchronizer's phase. A packet sent 12 or more ``rx_clk`` cycles after a slice's last word is therefore accepted at every lane count, with two cycles to spare. At ten lanes a header 7 ``rx_clk`` cycles behind the slice is already accepted, and a header directly behind a slice is dropped at every lane count.
 
-A read packet is one word, two core cycles on the input bus, while its readback frame takes 14 cycles on the output bus. Only one read is therefore outstanding, from its header until its frame ends, and a further read is dropped and counted. A readback frame starts only when no list is waiting and no accepted input-bus slice has yet to send its list. A slice whose first word arrives after a readback frame has started cannot have its list ready within 64 cycles, while the frame ends after 14, so a readback cannot delay a list and lists keep their latency bound. A played slice's list can wait up to 14 cycles behind a readback frame, since the latency bound applies only to slices from the input bus. When no slice follows a read, its frame has ended at most about 65 cycles after the header was sent: about 7 cycles to reach ``slice_ctrl``, up to 41 cycles for the list of the slice before it (9 cycles to its first word after in flight ends, then 32 for the frame), and 14 for the readback. A read with no answer after 200 cycles has therefore been dropped, and the host can repeat it.
+A read packet is one word, two core cycles on the input bus, while its readback frame takes 14 cycles on the output bus. Only one read is therefore outstanding, from its header until its frame ends, and a further read is dropped and counted. A readback frame starts only when no list is waiting and no complete input-bus slice has yet to send its list, that is while no such slice waits for its swap or is in the pipeline up to its list (``slice_pending``). A slice that is still arriving holds no readback frame. A frame that starts before ``slice_ctrl`` has read a slice's last word ends 14 cycles later, while that slice's list is ready no earlier than ``PASSES + 12`` cycles after the word is read, 17 at twelve lanes, so a readback cannot delay a list and lists keep their latency bound. A played slice's list can wait up to 14 cycles behind a readback frame, since the latency bound applies only to slices from the input bus.
 
-In playback a slice from the input bus is ignored and never in flight, so a host can always reach the spy control to leave playback. A played slice starts loading only while no packet is in progress, and it swaps only when no packet is in progress. A packet whose header arrives after a played slice has swapped is held in the FIFO until that slice's last pass has read its coefficients, which takes at most ``PASSES + 3`` cycles. Configuration writes take one word every two cycles, the rate at which words arrive, so the words held meanwhile are never drained while the packet lasts, and the write side sees each pop about two ``rx_clk`` cycles late. Eight entries therefore lost words on long write packets during playback at ten lanes, and the FIFO has 16 entries, which lost none at any lane count. The plan's 8 entries were raised for this reason. Leaving playback waits until the played slice being loaded has sent its 32nd word, so no half-loaded slice is swapped in. Playback pauses while BIST is requested or running.
+When no slice follows a read, its frame has ended at most about 65 cycles after the header was sent: about 7 cycles to reach ``slice_ctrl``, up to 41 cycles for the list of the slice before it (9 cycles to its first word after in flight ends, then 32 for the frame), and 14 for the readback. Slices that follow the read do not lengthen this. The read data is ready within about 20 cycles of the header being sent, and the list of the slice before the read has ended by about the 48th cycle. The first slice behind the read is complete only 32 ``rx_clk`` cycles after the header, 62.7 core cycles at the fastest allowed ``rx_clk``, so it can't hold the frame, and an unfinished slice holds none. The frame of a read therefore ends within about 65 cycles whatever follows it, at every lane count and allowed ``rx_clk``. Readbacks never have to find a gap between back-to-back slices, where one list ends only about 2 cycles before the next slice is complete at four lanes with ``rx_clk`` 2% fast, because a read is accepted only while no slice is in flight. A read with no answer after 200 cycles has therefore been dropped, and the host can repeat it.
+
+In playback a slice from the input bus is ignored and never in flight, so a host can always reach the spy control to leave playback. A played slice starts loading only while no packet is in progress, and it swaps only when no packet is in progress. A packet whose header arrives after a played slice has swapped is held in the FIFO until that slice's last pass has read its coefficients, which takes at most ``PASSES + 3`` cycles.
+
+``slice_ctrl`` reads packet words at one a cycle, as it reads slice words, and the configuration bus takes a write in every cycle. The decoder selects the lanes at the write header, wakes the selected lanes in the cycle of each data word and strobes the write in the next cycle, while its bus register holds the word. Words arrive at most once every 1.96 core cycles, with ``rx_clk`` 2% fast, so packet words drain at about twice the fastest rate at which they arrive and the FIFO holds at most three words in normal flow at every allowed ``rx_clk``. In playback a loading slice's words take the word register every second cycle and go first, so packet words leave the FIFO once every two cycles while a slice loads, which at the fast limit leaves at most about one word more in the FIFO over the 64 cycles of a load. A played slice swaps, and the next one starts loading, only between packets, which a word stream leaves only when the FIFO is empty. A held header therefore finds at most the three words of normal flow in the FIFO, and at most 10 more arrive in the 18 cycles of the longest hold (four lanes), well within the 16 entries at every lane count and allowed ``rx_clk``. The backlog then drains at the difference of the two rates, in about 20 cycles.
+
+A spy control write reaches the spy buffer in the cycle in which the decoder takes its data word, and the spy state changes at the end of that cycle. A slice's first word waits at the head of the FIFO while a packet word is in the decoder, so a slice directly behind the write is handled in the new state. Leaving playback waits until the played slice being loaded has sent its 32nd word, so no half-loaded slice is swapped in. Playback pauses while BIST is requested or running.
 
 The spy buffer holds 32 slots of 32 words. Word ``w`` of slot ``j`` is stored in spy SRAM ``w mod 4`` at address ``8 j + w / 4`` as {slices recorded [15:0], word [47:0]}, so a slice recorded or played at one word every 2 cycles touches each SRAM once every 8 cycles. A discarded slice is aborted and its slot written again by the next slice. The list buffer holds 85 lists of three 64-bit words, 255 of the 256 SRAM words.
 
@@ -939,6 +945,10 @@ The testbench drives the pins of ``rosetown`` and checks every list, readback fr
      - test mode with ``rx_clk`` stopped: packets taken on the rising edge of ``core_clk`` only, a reset with ``core_clk`` stopped throughout, and the return to functional mode without a reset
    * - ``frames``
      - cut, gapped and overlong frames, invalid packets and address wrap
+   * - ``back_to_back``
+     - spy state changes with slices directly behind the write, reads followed by 30 back-to-back slices or by part of a slice (each readback within 200 cycles), and 120 write packets back to back, at ``rx_clk`` exactly half of ``core_clk`` and 2% off either way, in playback too
+
+The testbench takes the lane count from the define ``ROSETOWN_LANES`` where it is set, which the design's bench list leaves unset. ``make lane_runs`` runs ``back_to_back`` with it at every lane count from 4 to 12.
 
 Each fault plusarg names part of the instance path without its brackets. The ``bist_faults`` run puts the stuck bit in the list buffer's SRAM (``u_list_buffer``), the coupling fault in lane 0 (``g_lane0``), the write recovery fault in spy SRAM 0 (``g_sram0``) and the last-compare fault in spy SRAM 2 (``g_sram2``).
 
