@@ -411,7 +411,7 @@ Clocks
      - reference of the core
    * - ``rx_clk``
      - pad ``rx_clk``, forwarded with the input bus
-     - 12.903 ns (77.5 MHz)
+     - 12.649 ns, the shortest period allowed (77.5 MHz nominal)
      - 12.903 ns, reaches no register
      - asynchronous to ``core_clk``
    * - ``tap_tck``

@@ -39,8 +39,8 @@ Clocks
      - all logic except the receive side and the TAP
    * - ``rx_clk``
      - pad, south, forwarded with the input bus
-     - 77.5 MHz
-     - 12.903 ns
+     - 77.5 MHz, within 2%
+     - 12.649 ns, the shortest allowed
      - capture register and FIFO write side
    * - ``tap_tck``
      - pad, south
