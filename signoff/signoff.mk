@@ -3,9 +3,9 @@ SIGNOFF_RUNS := build/signoff
 
 .PHONY: ci ci-function ci-early signoff signoff-timing
 
-# every landing: function checks, the flow through detailed routing, early constraints, the floorplan targets and the
-# clock gate proofs
-ci: ci-function ci-flow ci-early check_floorplan_placed formal
+# every landing: function checks, the back-to-back run at every lane count, the flow through detailed routing, early
+# constraints, the floorplan targets and the clock gate proofs
+ci: ci-function lane_runs ci-flow ci-early check_floorplan_placed formal
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_RUNS)/function
