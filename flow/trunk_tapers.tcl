@@ -193,6 +193,121 @@ proc drc_count {box} {
     return $count
 }
 
+# shapes of other metal on a layer within the spacing of a box
+proc crowding {net layer box spacing near} {
+    lassign $box x0 y0 x1 y1
+    set found {}
+    foreach shape $near {
+        lassign $shape owner shape_layer sx0 sy0 sx1 sy1
+        if {$owner eq $net || $shape_layer ne $layer} continue
+        set dx [expr {max(0, $sx0 - $x1, $x0 - $sx1)}]
+        set dy [expr {max(0, $sy0 - $y1, $y0 - $sy1)}]
+        if {$dx * $dx + $dy * $dy < $spacing * $spacing} { lappend found $shape }
+    }
+    return $found
+}
+
+# a straight segment's wide part, cut back from the metal that crowds it at either end
+# Returns the segment's ends and the wide part along its axis, or nothing where metal lies beside it or a narrow end
+# would be longer than the limit.
+proc cut_segment {segment half spacing shapes limit} {
+    lassign $segment layer from to
+    if {[lindex $from 0] != [lindex $to 0] && [lindex $from 1] != [lindex $to 1]} return
+    set axis [expr {[lindex $from 0] == [lindex $to 0] ? 1 : 0}]
+    set cross [lindex $from [expr {1 - $axis}]]
+    set low [expr {min([lindex $from $axis], [lindex $to $axis])}]
+    set high [expr {max([lindex $from $axis], [lindex $to $axis])}]
+    set start $low
+    set end $high
+    foreach shape $shapes {
+        lassign $shape owner shape_layer sx0 sy0 sx1 sy1
+        set along [expr {$axis ? [list $sy0 $sy1] : [list $sx0 $sx1]}]
+        set side [expr {$axis ? [list $sx0 $sx1] : [list $sy0 $sy1]}]
+        if {max(0, [lindex $side 0] - $cross - $half, $cross - $half - [lindex $side 1]) >= $spacing} continue
+        if {[lindex $along 1] < $low} {
+            set start [expr {max($start, [lindex $along 1] + $spacing + $half)}]
+        } elseif {[lindex $along 0] > $high} {
+            set end [expr {min($end, [lindex $along 0] - $spacing - $half)}]
+        } else {
+            return
+        }
+    }
+    if {$start - $low > $limit || $high - $end > $limit || $end <= $start} return
+    return [list $axis $cross $low $start $end $high]
+}
+
+# a try whose crowded paths keep a narrow end at the crowding metal
+# A trunk that leaves an SRAM's edge on a via keeps the default width over the first 2.1 um of Metal4, where the
+# rule's spacing reaches the macro's obstruction. The path is written again in up to three parts, the middle one at
+# the rule's width. Gives the entries with the rule written in and the new metal's boxes, or nothing.
+proc cut_back {net ndr entries paths try near limit} {
+    set cuts {}
+    set boxes {}
+    foreach index $try {
+        set path [lindex $paths $index]
+        foreach segment [dict get $path segments] {
+            lassign $segment layer from to
+            set rule [$ndr getLayerRule $layer]
+            set half [expr {[$rule getWidth] / 2}]
+            set spacing [$rule getSpacing]
+            set box [list [expr {min([lindex $from 0], [lindex $to 0]) - $half}] \
+                [expr {min([lindex $from 1], [lindex $to 1]) - $half}] \
+                [expr {max([lindex $from 0], [lindex $to 0]) + $half}] \
+                [expr {max([lindex $from 1], [lindex $to 1]) + $half}]]
+            set shapes [crowding $net $layer $box $spacing $near]
+            if {![llength $shapes]} {
+                lappend boxes [list $layer {*}$box $spacing]
+                continue
+            }
+            if {[llength [dict get $path segments]] != 1 || [dict get $path vias]} return
+            set cut [cut_segment $segment $half $spacing $shapes $limit]
+            if {$cut eq ""} return
+            dict set cuts $index $cut
+            lassign $cut axis cross low start end high
+            if {$axis} {
+                set box [list [expr {$cross - $half}] [expr {$start - $half}] [expr {$cross + $half}] [expr {$end + $half}]]
+            } else {
+                set box [list [expr {$start - $half}] [expr {$cross - $half}] [expr {$end + $half}] [expr {$cross + $half}]]
+            }
+            lappend boxes [list $layer {*}$box $spacing]
+        }
+    }
+
+    set result {}
+    set index -1
+    set skip 0
+    foreach entry $entries {
+        set values [lassign $entry kind]
+        if {$kind in {path branch}} {
+            incr index
+            set skip 0
+        }
+        if {$kind eq "path" && [dict exists $cuts $index]} {
+            lassign $values layer type
+            lassign [dict get $cuts $index] axis cross low start end high
+            lassign [lindex [dict get [lindex $paths $index] segments] 0] segment_layer from to
+            set stops [expr {[lindex $from $axis] <= [lindex $to $axis] ? [list $low $start $end $high] \
+                : [list $high $end $start $low]}]
+            foreach first [lrange $stops 0 end-1] last [lrange $stops 1 end] rule [list "" [$ndr getLayerRule $layer] ""] {
+                if {$first == $last} continue
+                lappend result [list path $layer $type $rule]
+                foreach along [list $first $last] {
+                    lappend result [expr {$axis ? [list point $cross $along] : [list point $along $cross]}]
+                }
+            }
+            set skip 1
+            continue
+        }
+        if {$skip} continue
+        if {$kind eq "path" && $index in $try} {
+            lassign $values layer type
+            set entry [list path $layer $type [$ndr getLayerRule $layer]]
+        }
+        lappend result $entry
+    }
+    return [list $result $boxes]
+}
+
 # pin tapers of the clock trunks
 # the router keeps a rule net at the default width over the whole of a pin that it enters, also on the layers above,
 # so a trunk that crosses its driver's output pin (2.55 um on sg13g2_buf_8) keeps a narrow step over the limit. Such
@@ -311,7 +426,8 @@ proc widen_trunk_tapers {limit_um} {
             }
             lappend boxes $try_boxes
         }
-        lappend plans [dict create net $net entries $entries tries $tries steps $steps boxes $boxes areas $areas]
+        lappend plans [dict create net $net entries $entries paths $paths tries $tries steps $steps boxes $boxes \
+            areas $areas]
     }
     if {![llength $plans]} {
         puts "trunk tapers: no narrow step over $limit_um um"
@@ -324,24 +440,26 @@ proc widen_trunk_tapers {limit_um} {
     set widened_nets 0
     foreach plan $plans {
         set net [dict get $plan net]
+        set ndr [$net getNonDefaultRule]
         set outcome ""
         foreach try [dict get $plan tries] try_boxes [dict get $plan boxes] {
 
             # other metal inside the rule's spacing
+            set entries [dict get $plan entries]
+            set widened $try
             set crowded 0
             foreach box $try_boxes {
                 lassign $box layer x0 y0 x1 y1 spacing
-                foreach shape $near {
-                    lassign $shape owner shape_layer sx0 sy0 sx1 sy1
-                    if {$owner eq $net || $shape_layer ne $layer} continue
-                    set dx [expr {max(0, $sx0 - $x1, $x0 - $sx1)}]
-                    set dy [expr {max(0, $sy0 - $y1, $y0 - $sy1)}]
-                    if {$dx * $dx + $dy * $dy < $spacing * $spacing} { incr crowded }
-                }
+                incr crowded [llength [crowding $net $layer [list $x0 $y0 $x1 $y1] $spacing $near]]
             }
             if {$crowded} {
-                set outcome "$crowded shapes of other metal within the rule's spacing"
-                continue
+                set cut [cut_back $net $ndr $entries [dict get $plan paths] $try $near $limit]
+                if {$cut eq ""} {
+                    set outcome "$crowded shapes of other metal within the rule's spacing"
+                    continue
+                }
+                lassign $cut entries try_boxes
+                set widened {}
             }
 
             # router violations around the new metal, before and after
@@ -351,7 +469,7 @@ proc widen_trunk_tapers {limit_um} {
                 [expr {[tcl::mathfunc::min {*}$ys] - $margin}] [expr {[tcl::mathfunc::max {*}$xs] + $margin}] \
                 [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
             set before [drc_count $area]
-            write_wire_entries [$net getWire] [dict get $plan entries] $try [$net getNonDefaultRule]
+            write_wire_entries [$net getWire] $entries $widened [$net getNonDefaultRule]
             set after [drc_count $area]
             if {$after > $before} {
                 write_wire_entries [$net getWire] [dict get $plan entries] {} [$net getNonDefaultRule]
