@@ -640,8 +640,8 @@ The items below are known and not mended in this release. None of them fails a c
      - OpenROAD and sign-off count each flop's unconditional internal power groups at full duty, the layout tool only outside the conditional ones. By the layout tool's figure the idle share is higher than the one given (14.60% against 13.35% at release 1.0; 11.31% at release 1.3 by OpenROAD's)
      - none; both lie within the 15% budget
    * - Metal fill and extraction
-     - the views' parasitics and sign-off's extraction hold no fill. Extracted as grounded metal, the fill (0.42 um from drawn metal on Metal1 to Metal3, 1.0 um on Metal4 and Metal5) takes the slow-corner setup slack from +0.202 to +0.159 ns and the register clock pin slew at the typical corner from 74.6 to 74.9 ps at release 1.4. Floating fill and crosstalk were not analysed
-     - keep 0.05 ns of the setup slack at the slow corner for the fill
+     - the views' parasitics and sign-off's extraction hold no fill. Extracted as grounded metal, the fill (0.42 um from drawn metal on Metal1 to Metal3, 1.0 um on Metal4 and Metal5) takes the slow-corner setup slack from +0.115 to +0.017 ns and the register clock pin slew at the typical corner from 71.5 to 73.3 ps at release 1.5, and puts two clock pins over 150 ps at the slow corner (185.8 and 163.0 ps). Floating fill and crosstalk were not analysed
+     - keep 0.1 ns of the setup slack at the slow corner for the fill
    * - DRC deck
      - the kit's extra rules were not run, as at every release of over 10,000 cells
      - none

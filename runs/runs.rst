@@ -336,3 +336,33 @@ One row for each run that decided something. WNS and TNS are setup at the slow c
      - 0
      - 62.4%
      - Balanced gated branches, scan order by branch and one set of views; SIGNOFF PASS, 29 checks; own check trunk_width fails (4 segments), floorplan not run in that folder; release run on the clean clone of 5107a3a: SIGNOFF PASS, 30 checks
+   * - release 1.4's RTL and flow, ``rx_clk`` at 12.649 ns
+     - 8
+     - final layout, flow figures and own check ``floorplan``
+     - +0.099 (flow)
+     - 0
+     - not read
+     - not read
+     - 0
+     - 62.2%
+     - Release 1.5; 3,884 hold cells, 2,650 ahead of the compute registers; floorplan.utilization fails at 62.0%
+   * - hold repair on missed ends alone, ECO setup margin 150 ps, release 1.4's RTL
+     - 8
+     - final layout, flow figures; an ECO trial with the repair held to few cells
+     - +0.160 (flow); trial +0.096
+     - 0
+     - not read
+     - not read
+     - 0
+     - 61.9%
+     - Release 1.5; 532 hold cells; the first ECO round buffered 2,963 nets
+   * - release 1.5, recorded
+     - 8
+     - layout of 2e178a2, sign-off with --record, own checks with fill timing and clock slew, views, capture report; clean clone built beside it, timing simulations, reports, front-end hash
+     - +0.115
+     - 0
+     - +0.051
+     - not read
+     - 0
+     - 61.4%
+     - Release 1.5; SIGNOFF PASS, 29 checks; every own check passes
