@@ -171,6 +171,15 @@ hop cells. ``clknet_3_0_0__000768_`` is a tree builder's net of 669 um behind an
 larger size. The pad nets pass (186.0, 177.8 and 184.1 ps against 197.5, 188.4 and 195.2 ps allowed). Both checks
 stand in ``signoff/pending`` with these figures, so release 1.5 is not signed off.
 
+A trial on a copy of the release build, not in the flow, took one more round on the last ECO stage's database timed on
+the fill's extraction (``fill.spef`` of ``make fill_timing``): setup repair held to few cells at a time with 80 ps in
+hand sized 28 cells (+0.017 to +0.079 ns on the flow's estimate), the hop's ``sg13g2_buf_8`` became an
+``sg13g2_buf_16``, and the touched nets were routed again. On that copy's own stream ``make fill_timing`` passed
+(+0.075 ns with the fill, +0.140 ns without) at 61.4% utilization, while ``make clock_slew`` still failed: 162.3 ps at
+the hop cell's input and 163.0 ps behind the inverter. A last ECO round of that kind, placed after the stream's fill so
+that it reads the fill's extraction, and a repeater on each clock net that reads over 150 ps with the fill, are what the
+next layout needs; both take a layout run and a whole sign-off, and were not started.
+
 Not run for this release: the design review's other runs, a second seed of the testbench, and gate-level
 simulation of the new tests beyond sign-off's gatesim (which runs every bench run on the synthesized and final
 netlists).
