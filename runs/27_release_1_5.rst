@@ -119,8 +119,7 @@ the recorded run's own checks had failed, so it gave no verdict.
 Figures worse than release 1.4's, and why:
 
 - Setup, +0.115 ns against +0.202 ns. The routed layout read -0.250 ns, and the first ECO round reached +0.149 ns
-  by sizing 99 cells; the repair then judged further buffering not worth its area (at that slack 1% of the period was
-  worth 17.8% of area, RSZ-9933) and stopped. Release 1.4's round started from -0.546 ns and buffered 3,443 nets,
+  by sizing 99 cells; the repair then judged further buffering not worth its area and stopped. Release 1.4's round started from -0.546 ns and buffered 3,443 nets,
   which took it past its 100 ps margin to +0.226 ns. The worst path runs from a lane's ``window_towers`` register to
   its ``sums_et`` register.
 - Hold, +0.051 ns against +0.076 ns: the hold repair now pads only the ends that miss its 50 ps margin, so the worst
