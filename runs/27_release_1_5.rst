@@ -175,9 +175,14 @@ the fill's extraction (``fill.spef`` of ``make fill_timing``): setup repair held
 hand sized 28 cells (+0.017 to +0.079 ns on the flow's estimate), the hop's ``sg13g2_buf_8`` became an
 ``sg13g2_buf_16``, and the touched nets were routed again. On that copy's own stream ``make fill_timing`` passed
 (+0.075 ns with the fill, +0.140 ns without) at 61.4% utilization, while ``make clock_slew`` still failed: 162.3 ps at
-the hop cell's input and 163.0 ps behind the inverter. A last ECO round of that kind, placed after the stream's fill so
-that it reads the fill's extraction, and a repeater on each clock net that reads over 150 ps with the fill, are what the
-next layout needs; both take a layout run and a whole sign-off, and were not started.
+the hop cell's input and 163.0 ps behind the inverter. A second trial on that copy put an ``sg13g2_buf_16`` halfway, as
+the crow flies, between the driver and the load of each of the two nets, timed on the same extraction. On its own
+stream ``make fill_timing`` passed again (+0.074 ns with the fill, +0.141 ns without; hold +0.051 ns), and the tree
+net's pin no longer read over 150 ps, but ``make clock_slew`` failed at the hop's new repeater, 190.6 ps at its input:
+the hop's driver and load lie 445 um apart, while its route on Metal4 and Metal5 runs 933 um, and 970 um to the
+repeater. A last ECO round of the first kind, placed after the stream's fill so that it reads the fill's extraction,
+and repeaters placed along each long clock net's route rather than on the straight line, are what the next layout
+needs; both take a layout run and a whole sign-off, and were not started.
 
 Not run for this release: the design review's other runs, a second seed of the testbench, and gate-level
 simulation of the new tests beyond sign-off's gatesim (which runs every bench run on the synthesized and final

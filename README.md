@@ -69,7 +69,7 @@ Closed: the five port faults are fixed at their cause, and each has a test in th
 Open (those that touch integration are also listed in the integration notes as known misses):
 
 - Timing with the metal fill: setup +0.017 ns at the slow corner with the fill, against the +0.05 ns bar (pending row `fill_timing`). The fill takes 0.098 ns off the worst slack (0.043 ns at release 1.4), on a path from a lane's `window_towers` register to its `sums_et` register; the ECO rounds time without the fill and stopped at +0.149 ns by sizing alone, and the routed layout read +0.115 ns. A last ECO round timed on the fill's extraction, tried on a copy of the build, passed `make fill_timing` (+0.075 ns with the fill) by sizing 28 cells; it is not yet part of the flow.
-- Clock slew at the slow corner with the fill: 185.8 ps at `test_clock_ungated35527/A` and 163.0 ps at `clkbuf_4_0_0__000768_/A` (pending row `clock_slew`). Each is a single load at the end of a long net: a `tap_tck` hop net routed over 933 um behind an `sg13g2_buf_8`, and a tree net of 669 um behind an `sg13g2_inv_16`. The ECO stage sizes tree and balance cells whose nets read over 140 ps without the fill, but not the distribution's hop cells, and an `sg13g2_inv_16` has no larger size; on the trial copy an `sg13g2_buf_16` at the hop still left 162.3 ps, so each net needs a repeater.
+- Clock slew at the slow corner with the fill: 185.8 ps at `test_clock_ungated35527/A` and 163.0 ps at `clkbuf_4_0_0__000768_/A` (pending row `clock_slew`). Each is a single load at the end of a long net: a `tap_tck` hop net routed over 933 um behind an `sg13g2_buf_8`, and a tree net of 669 um behind an `sg13g2_inv_16`. The ECO stage sizes tree and balance cells whose nets read over 140 ps without the fill, but not the distribution's hop cells, and an `sg13g2_inv_16` has no larger size; on the trial copy an `sg13g2_buf_16` at the hop still left 162.3 ps, and a repeater halfway between driver and load cleared the tree net but not the hop, whose route runs 933 um between cells 445 um apart, so its repeater must follow the route.
 - Figures worse than release 1.4's, each with its cause in the run record Release 1.5: setup +0.115 ns at the slow corner (+0.202 ns), hold +0.051 ns (+0.076 ns), the receive bus's port register skew 0.321 ns (0.234 ns), the output bus's 0.093 ns (0.045 ns) and the idle share 11.48% (10.98%). Each lies within its limit.
 - The router sets aside the trunk rule of a `tap_tck` hop net for its guides where it runs through the crowded channel at an SRAM's east end; the flow prints such nets instead of stopping, and the rule stays on the net.
 - The timing models read the output bus pessimistic by the clock reconvergence credit that flat timing takes and a model can't, and the reset bounds at `rst_n` and `tap_trst_n`, which ignore the clock latency, can't be carried by an arc: a user times them by the flat figures that the integration notes give. The models' late clock-to-output arcs lie a few ps above flat timing for a cause not found, and their `IOVDD` voltage map reads the core voltage.
