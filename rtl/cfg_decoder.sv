@@ -12,6 +12,7 @@ module cfg_decoder #(
     input  logic                    slice_discarded,
     input  logic                    slice_refused,
     output logic                    packet_busy,
+    output logic                    bus_read,
     output logic                    read_outstanding,
     output logic [NUM_LANES-1:0]    config_select,
     output logic [8:0]              config_address,
@@ -63,7 +64,6 @@ module cfg_decoder #(
     logic [11:0]          write_address;
     logic                 write_lane_target;
     logic                 bus_write;
-    logic                 bus_read;
     logic                 bus_loaded;
     logic                 read_wake;
     logic                 spy_write;
@@ -189,7 +189,8 @@ module cfg_decoder #(
 
     // configuration bus, one word a cycle
     // The lanes are selected from the header on, and a written word wakes them in its own cycle, so their gates are
-    // open for the strobe in the next. A read wakes them for the two cycles of its address and strobe.
+    // open for the strobe in the next. A read wakes them for the two cycles of its address and strobe, and its
+    // select, address and wake hold until its strobe because the next header waits one cycle in the FIFO (bus_read).
     always_ff @(posedge gated_clock or negedge reset_n) begin
         if (!reset_n) begin
             config_select  <= '0;

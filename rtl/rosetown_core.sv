@@ -55,6 +55,7 @@ module rosetown_core #(
     logic                       slice_discarded;
     logic                       slice_refused;
     logic                       packet_busy;
+    logic                       bus_read;
     logic                       read_outstanding;
     logic [NUM_LANES-1:0]       config_select;
     logic [8:0]                 config_address;
@@ -183,6 +184,7 @@ module rosetown_core #(
         .slice_discarded (slice_discarded),
         .slice_refused   (slice_refused),
         .packet_busy     (packet_busy),
+        .bus_read        (bus_read),
         .read_outstanding(read_outstanding),
         .spy_state       (spy_state),
         .record_valid    (record_valid),
@@ -272,6 +274,7 @@ module rosetown_core #(
         .slice_discarded  (slice_discarded),
         .slice_refused    (slice_refused),
         .packet_busy      (packet_busy),
+        .bus_read         (bus_read),
         .read_outstanding (read_outstanding),
         .config_select    (config_select),
         .config_address   (config_address),

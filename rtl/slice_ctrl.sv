@@ -26,6 +26,7 @@ module slice_ctrl #(
     output logic        slice_discarded,
     output logic        slice_refused,
     input  logic        packet_busy,
+    input  logic        bus_read,
     input  logic        read_outstanding,
     input  logic [1:0]  spy_state,
     output logic        record_valid,
@@ -122,6 +123,10 @@ module slice_ctrl #(
             stall = 1'b1;
         end
         if (head_header && played_hold) begin
+            stall = 1'b1;
+        end
+        // a header waits while the decoder starts a lane read, whose strobe in the next cycle needs the bus as loaded
+        if (head_header && bus_read) begin
             stall = 1'b1;
         end
         // a slice's first word waits while a packet word is decoded, so a spy control write has set the state it meets
