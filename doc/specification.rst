@@ -247,7 +247,7 @@ All signals between units are on ``core_clk`` and active high. Outputs that cros
      - Timing
    * - ``cfg_decoder`` to lanes
      - ``config_select[NUM_LANES-1:0]``, ``config_address[8:0]``, ``config_data[47:0]``
-     - registered, the select from the packet's header on, the address and data with the wake of a read and in the strobe cycle of a write
+     - registered, the select from the packet's header on until the last strobe of its access, the address and data with the wake of a read and in the strobe cycle of a write
    * - ``cfg_decoder`` to lanes
      - ``config_wake``, ``config_write``, ``config_read``
      - wake in the cycle before each strobe and in a read's strobe cycle, strobes one cycle long, a write strobe in every cycle at most, a read selects one lane
@@ -432,7 +432,7 @@ When no slice follows a read, its frame has ended at most about 65 cycles after 
 
 In playback a slice from the input bus is ignored and never in flight, so a host can always reach the spy control to leave playback. A played slice starts loading only while no packet is in progress, and it swaps only when no packet is in progress. A packet whose header arrives after a played slice has swapped is held in the FIFO until that slice's last pass has read its coefficients, which takes at most ``PASSES + 3`` cycles.
 
-``slice_ctrl`` reads packet words at one a cycle, as it reads slice words, and the configuration bus takes a write in every cycle. The decoder selects the lanes at the write header, wakes the selected lanes in the cycle of each data word and strobes the write in the next cycle, while its bus register holds the word. Words arrive at most once every 1.96 core cycles, with ``rx_clk`` 2% fast, so packet words drain at about twice the fastest rate at which they arrive and the FIFO holds at most three words in normal flow at every allowed ``rx_clk``. In playback a loading slice's words take the word register every second cycle and go first, so packet words leave the FIFO once every two cycles while a slice loads, which at the fast limit leaves at most about one word more in the FIFO over the 64 cycles of a load. A played slice swaps, and the next one starts loading, only between packets, which a word stream leaves only when the FIFO is empty. A held header therefore finds at most the three words of normal flow in the FIFO, and at most 10 more arrive in the 18 cycles of the longest hold (four lanes), well within the 16 entries at every lane count and allowed ``rx_clk``. The backlog then drains at the difference of the two rates, in about 20 cycles.
+``slice_ctrl`` reads packet words at one a cycle, as it reads slice words, and the configuration bus takes a write in every cycle. The decoder selects the lanes at the write header, wakes the selected lanes in the cycle of each data word and strobes the write in the next cycle, while its bus register holds the word. A lane read loads the select and address in the cycle after its header, which also wakes the lane, and strobes in the cycle after that. A header that comes directly behind a header starting a lane read therefore waits one cycle at the head of the FIFO, since it would reload the select before the read's strobe. No other word reloads a bus register that an earlier access still needs: a data word loads the address and data for its own strobe in the cycle of the previous write's strobe, and a header after a write's last data word reloads the select in the cycle after that word's strobe. The wait costs one cycle behind a read that starts, and a further read can start only after its readback frame has ended, so the drain rate below holds. Words arrive at most once every 1.96 core cycles, with ``rx_clk`` 2% fast, so packet words drain at about twice the fastest rate at which they arrive and the FIFO holds at most three words in normal flow at every allowed ``rx_clk``. In playback a loading slice's words take the word register every second cycle and go first, so packet words leave the FIFO once every two cycles while a slice loads, which at the fast limit leaves at most about one word more in the FIFO over the 64 cycles of a load. A played slice swaps, and the next one starts loading, only between packets, which a word stream leaves only when the FIFO is empty. A held header therefore finds at most the three words of normal flow in the FIFO, and at most 10 more arrive in the 18 cycles of the longest hold (four lanes), well within the 16 entries at every lane count and allowed ``rx_clk``. The backlog then drains at the difference of the two rates, in about 20 cycles.
 
 A spy control write reaches the spy buffer in the cycle in which the decoder takes its data word, and the spy state changes at the end of that cycle. A slice's first word waits at the head of the FIFO while a packet word is in the decoder, so a slice directly behind the write is handled in the new state. Leaving playback waits until the played slice being loaded has sent its 32nd word, so no half-loaded slice is swapped in. Playback pauses while BIST is requested or running.
 
