@@ -131,11 +131,12 @@ $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_2_route.hash
 	$(call layout,flow/route.tcl,$(FLOW_DIR)/5_2_route.log)
 
 # last timing and routing repairs on the routed database, in two rounds, each against sign-off's extraction of the
-# stage before it, since rerouting the repaired nets takes back some of what a round gains
+# stage before it, since rerouting the repaired nets takes back some of what a round gains, and a third against the
+# extraction with the metal fill of a draft stream of the second
 eco: $(FLOW_DIR)/6_eco.odb $(FLOW_DIR)/6_eco.rpt
 
-ECO_FILES := flow/eco.tcl flow/clock_trunks.tcl flow/hold_padding.tcl flow/parasitics.tcl flow/trunk_tapers.tcl \
-	flow/useful_skew.tcl \
+ECO_FILES := flow/eco.tcl flow/clock_trunks.tcl flow/clock_distribution.tcl flow/clock_repeaters.tcl \
+	flow/hold_padding.tcl flow/parasitics.tcl flow/trunk_tapers.tcl flow/useful_skew.tcl \
 	$(TIMING_FILES) $(wildcard tools/eco_hook.tcl)
 
 $(FLOW_DIR)/6_1_eco.hash: FORCE $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/5_2_route.spef $(ECO_FILES)
@@ -146,11 +147,48 @@ $(FLOW_DIR)/6_1_eco.odb: $(FLOW_DIR)/6_1_eco.hash
 		$(call layout,flow/eco.tcl,$(FLOW_DIR)/6_1_eco.log)
 	@$(call trunk_rule_notes,$(FLOW_DIR)/6_1_eco.log)
 
-$(FLOW_DIR)/6_eco.hash: FORCE $(FLOW_DIR)/6_1_eco.odb $(FLOW_DIR)/6_1_eco.spef $(ECO_FILES)
+$(FLOW_DIR)/6_2_eco.hash: FORCE $(FLOW_DIR)/6_1_eco.odb $(FLOW_DIR)/6_1_eco.spef $(ECO_FILES)
+	$(call content_hash,$(LAYOUT_VERSION) $(TAPER_LIMIT_UM))
+
+$(FLOW_DIR)/6_2_eco.odb: $(FLOW_DIR)/6_2_eco.hash
+	ECO_FROM=6_1_eco ECO_TO=6_2_eco TAPER_LIMIT_UM=$(TAPER_LIMIT_UM) $(call layout,flow/eco.tcl,$(FLOW_DIR)/6_2_eco.log)
+	@$(call trunk_rule_notes,$(FLOW_DIR)/6_2_eco.log)
+
+# a draft stream of the second round, whose metal fill the last round is timed with
+DRAFT_DIR := $(FLOW_DIR)/draft
+$(DRAFT_DIR)/6_final.def: $(FLOW_DIR)/6_2_eco.odb flow/final.tcl flow/port_pins.tcl flow/escape_names.tcl
+	@mkdir -p $(@D)
+	FINAL_FROM=$(FLOW_DIR)/6_2_eco FINAL_TO=$(DRAFT_DIR)/6_final $(call layout,flow/final.tcl,$(DRAFT_DIR)/6_final.log)
+
+$(DRAFT_DIR)/7_1_merged.gds: $(DRAFT_DIR)/6_final.def flow/gds.py
+	$(PIN) python3 flow/gds.py $< $@ > $(DRAFT_DIR)/7_1_merged.log 2>&1
+
+$(DRAFT_DIR)/7_2_sealed.gds: $(DRAFT_DIR)/7_1_merged.gds
+	die=$$(awk '/^DIEAREA/ { print ($$7 - $$3) / 1000; exit }' $(DRAFT_DIR)/6_final.def); \
+	$(KLAYOUT_KIT) $(PIN) klayout -n sg13g2 -zz -r $(KLAYOUT_SCRIPTS)/sealring.py -rd width=$$die -rd height=$$die \
+		-rd input=$< -rd output=$@ > $(DRAFT_DIR)/7_2_sealed.log 2>&1
+
+$(DRAFT_DIR)/7_3_fill.gds: $(DRAFT_DIR)/7_2_sealed.gds flow/fill.py
+	$(PIN) python3 flow/fill.py $< $@ --threads $(THREADS) > $(DRAFT_DIR)/7_3_fill.log 2>&1
+
+$(DRAFT_DIR)/fill.def: $(DRAFT_DIR)/7_3_fill.gds flow/fill_extract.py
+	$(PIN) python3 flow/fill_extract.py $< $(DRAFT_DIR)/6_final.def $@ --form ground --grow 0 \
+		> $(DRAFT_DIR)/fill_def.log 2>&1 || { tail -n 5 $(DRAFT_DIR)/fill_def.log; rm -f $@; exit 1; }
+
+$(DRAFT_DIR)/fill.spef: $(DRAFT_DIR)/fill.def flow/extract.tcl
+	DEF=$< SPEF=$@ $(PIN) openroad -no_init -threads $(THREADS) -exit flow/extract.tcl \
+		> $(DRAFT_DIR)/fill_extract.log 2>&1 || { tail -n 5 $(DRAFT_DIR)/fill_extract.log; rm -f $@; exit 1; }
+	! grep -m 5 "ODB-0465" $(DRAFT_DIR)/fill_extract.log || { rm -f $@; exit 1; }
+
+FILL_ECO_FILES := flow/fill_eco.tcl flow/clock_trunks.tcl flow/clock_distribution.tcl flow/clock_repeaters.tcl \
+	flow/parasitics.tcl flow/trunk_tapers.tcl $(TIMING_FILES) $(wildcard tools/eco_hook.tcl)
+
+$(FLOW_DIR)/6_eco.hash: FORCE $(FLOW_DIR)/6_2_eco.odb $(DRAFT_DIR)/fill.spef $(FILL_ECO_FILES)
 	$(call content_hash,$(LAYOUT_VERSION) $(TAPER_LIMIT_UM))
 
 $(FLOW_DIR)/6_eco.odb: $(FLOW_DIR)/6_eco.hash
-	ECO_FROM=6_1_eco ECO_TO=6_eco TAPER_LIMIT_UM=$(TAPER_LIMIT_UM) $(call layout,flow/eco.tcl,$(FLOW_DIR)/6_eco.log)
+	ECO_FROM=6_2_eco ECO_TO=6_eco FILL_SPEF=$(DRAFT_DIR)/fill.spef TAPER_LIMIT_UM=$(TAPER_LIMIT_UM) \
+		$(call layout,flow/fill_eco.tcl,$(FLOW_DIR)/6_eco.log)
 	@$(call trunk_rule_notes,$(FLOW_DIR)/6_eco.log)
 
 # extraction as sign-off makes it, from a routed stage's DEF

@@ -84,13 +84,33 @@ proc macro_boxes {} {
     return $::distribution_macros
 }
 
+# a straight piece that runs through an SRAM
+proc crosses_macro {x0 y0 x1 y1} {
+    foreach box [macro_boxes] {
+        lassign $box left bottom right top
+        if {max($x0, $x1) > $left && min($x0, $x1) < $right && max($y0, $y1) > $bottom && min($y0, $y1) < $top} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # corners of a route between two points
-# two points within an SRAM's span on one axis and on either side of it along the other are joined round the
+# The route takes one of the two L shapes between the points where one keeps clear of the SRAMs, so that repeaters
+# placed along it keep clear too. A repeater placed on the straight line between the points once landed below the list
+# SRAM with its load above it, and its net went round the SRAM's end for 933 um between cells 445 um apart.
+# Two points within an SRAM's span on one axis and on either side of it along the other are joined round the
 # SRAM's nearer end, as the router does. A straight estimate read the list SRAM's crossings at a third of their
 # routed length
 proc route_points {from to} {
     lassign $from x0 y0
     lassign $to x1 y1
+    foreach corner [list [list $x1 $y0] [list $x0 $y1]] {
+        lassign $corner xc yc
+        if {![crosses_macro $x0 $y0 $xc $yc] && ![crosses_macro $xc $yc $x1 $y1]} {
+            return [list $from $corner $to]
+        }
+    }
     foreach box [macro_boxes] {
         lassign $box left bottom right top
         if {$x0 > $left && $x0 < $right && $x1 > $left && $x1 < $right &&

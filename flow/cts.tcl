@@ -103,7 +103,7 @@ foreach net $clock_nets {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set point [iterm_xy $iterm]
-        if {[llength [route_points $from $point]] > 2 && [route_length $from $point] > $distribution_hop} {
+        if {[llength [route_points $from $point]] > 3 && [route_length $from $point] > $distribution_hop} {
             lappend far [list $iterm {*}$point]
         }
     }

@@ -57,7 +57,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 # the tree's cells are sized on placement estimates, and the routes with the fill took some of its nets 1.8 times
 # higher. On extracted wires, a tree or balance cell whose net reads over 140 ps at the slow corner is sized up, one step
 # at a time, and the nets it drives are routed again. Held to 120 ps, 50 nets were sized in the first round, and the
-# clock latencies they moved took 4,980 setup repair buffers
+# clock latencies they moved took 4,980 setup repair buffers. A route of 400 um or more gets a repeater instead
+# (flow/clock_repeaters.tcl), since its wire sets the slew
 proc slow_clock_drivers {aim} {
     lassign [clock_network] clock_nets
     set drivers {}
@@ -72,8 +73,10 @@ proc slow_clock_drivers {aim} {
             if {[string is double -strict $slew] && $slew > $worst} { set worst $slew }
         }
         if {$driver eq "" || $worst <= $aim} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL" && [ord::dbu_to_microns [$wire getLength]] >= 400} continue
         set inst [$driver getInst]
-        if {![regexp {^(clkbuf_|clkload|clock_balance|clock_port_balance|clock_ungated_delay|clock_tree_|clock_gate_)} \
+        if {![regexp {^(clkbuf_|clkload|clock_balance|clock_port_balance|clock_ungated_delay|clock_tree_|clock_gate_|clock_route_|core_clock|rx_clock|test_clock)} \
             [$inst getName]]} continue
         if {![regexp {^sg13g2_(buf|inv)_(\d+)$} [[$inst getMaster] getName] -> kind size] || $size >= 16} continue
         lappend drivers $inst
@@ -82,18 +85,22 @@ proc slow_clock_drivers {aim} {
 }
 set clock_aim_routed 0.14
 set slow_clock [slow_clock_drivers $clock_aim_routed]
+source $::env(ROOT)/flow/clock_distribution.tcl
+source $::env(ROOT)/flow/clock_repeaters.tcl
+set slow_routes [slow_clock_nets $clock_aim_routed]
 drt::check_drc -output_file ${to}_drc_before.rpt
 set file [open ${to}_drc_before.rpt]
 set markers [regexp -all -line {^\s*violation type} [read $file]]
 close $file
 puts "before the eco: setup $setup ns, hold $hold ns, $electrical slew, load or fanout violations,\
-    $markers router DRC violations, [llength $slow_clock] clock nets over $clock_aim_routed ns"
+    $markers router DRC violations, [llength $slow_routes] clock nets over $clock_aim_routed ns,\
+    [llength $slow_clock] of them with drivers to size"
 
 # repair on extracted wires, then an incremental route of the nets it touched
 # A round also ran wherever the layout held less than 250 ps of setup: in one build a second round's routes then took
 # nets round a crowded place and left 0.26 pF behind an sg13g2_inv_1 (-3.35 ns), so a round runs for a miss alone
 if {$setup < 0.05 || $hold < 0 || $electrical > 0 || $markers > 0 || [llength $long_scan_enable] ||
-    [llength $slow_clock]} {
+    [llength $slow_routes]} {
     remove_fillers
     global_route -start_incremental
     foreach inst $long_scan_enable {
@@ -115,7 +122,12 @@ if {$setup < 0.05 || $hold < 0 || $electrical > 0 || $markers > 0 || [llength $l
         }
         set slow_clock [slow_clock_drivers $clock_aim_routed]
     }
-    puts "clock nets over $clock_aim_routed ns: $clock_sized steps of sizing, [llength $slow_clock] nets left over"
+    set repeaters 0
+    foreach item [slow_clock_nets $clock_aim_routed] {
+        lassign $item net driver slowest slew
+        if {[route_repeater $net $driver $slowest sg13g2_buf_16] ne ""} { incr repeaters }
+    }
+    puts "clock nets over $clock_aim_routed ns: $clock_sized steps of sizing, $repeaters route repeaters"
 
     # tdo clock branch
     # tap_tdo launches on the falling edge of tap_tck into a 40 ns budget, of which the slow pads take some 8 ns, so

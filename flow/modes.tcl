@@ -22,7 +22,8 @@ source $platform/setRC.tcl
 set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
-# options of the hold repair that the tool hook may add
+# options of the hold repair and of the repair timed with the fill that the tool hook may add
 set ::hold_repair_options {}
+set ::fill_repair_options {}
 set hook $::env(ROOT)/tools/layout_hook.tcl
 if {[file exists $hook]} { source $hook }
