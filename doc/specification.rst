@@ -776,7 +776,7 @@ Clock structure
 
 Each clock reaches its registers in two parts. The always-on part runs from the clock pad to the clock gates, to the test clock mux and to the registers that no gate covers, and it runs at full rate in idle. It is laid out by rule in the tree stage, before the tree builder runs, by ``flow/clock_distribution.tcl``, which finds the pads, gates and ungated registers by query. The tree builder then builds the trees behind the gates and behind the leaf cells of the ungated registers.
 
-A distribution starts at a feed cell beside the pad's output. The ungated registers are grouped by place, up to eight within 150 um, each group behind a leaf cell at its centre, and a register alone is driven by the distribution directly. The gates, the mux input, the leaf cells and the single registers are the taps of one tree. The taps are halved at the median of the wider side until one cell at the centre of a set can drive it, that is eight taps at most and no more load than an ``sg13g2_buf_8`` takes. The clock gates of each such set are moved beside its cell, up to 150 um from where placement put them, so that the always-on net to them is a few micrometres long and their enable nets take the distance instead. A repeater is placed wherever a tap lies more than one hop from its driver, and every cell is then sized for its final load. A pad's feed cell stays at ``sg13g2_buf_8`` or smaller, with a larger cell beside it where the load calls for one, so that the pad's own output stays at its fastest.
+A distribution starts at a feed cell beside the pad's output. The ungated registers are grouped by place, up to eight within 150 um, each group behind a leaf cell at its centre, and a register alone is driven by the distribution directly. The gates, the mux input, the leaf cells and the single registers are the taps of one tree. The taps are halved at the median of the wider side until one cell at the centre of a set can drive it, that is eight taps at most and no more load than an ``sg13g2_buf_8`` takes. The clock gates of each such set are moved beside its cell, up to 150 um from where placement put them, so that the always-on net to them is a few micrometres long and their enable nets take the distance instead. A repeater is placed wherever a tap lies more than one hop from its driver, along the route between them. That route is an L shape that keeps clear of the SRAMs, or a path round an SRAM's nearer end where both L shapes cross it, so that no repeater lands on one side of an SRAM with its load on the other. Every cell is then sized for its final load. A pad's feed cell stays at ``sg13g2_buf_8`` or smaller, with a larger cell beside it where the load calls for one, so that the pad's own output stays at its fastest.
 
 ``rx_clk`` passes the test clock mux, whose other input the ``core_clk`` distribution reaches for the test modes, and the receive distribution starts at the mux's output. ``tap_tck`` has a distribution of its own. ``tx_clk`` leaves the divider register through ``u_tx_clock_buffer`` and a chain of repeaters, at most 200 um apart, to its east pad. The three clock pads take the south slots that face standard-cell rows, so each feed cell stands beside its pad.
 
@@ -828,6 +828,8 @@ All registers of a clock come to one insertion delay, so that a path between two
      - 0.42 um
 
 A project script measures these nets on the routed design.
+
+Three ECO rounds follow the detailed route, each timed on the extraction of the stage before it, and the last one with the metal fill of a draft stream of the second in the extraction. Each round reads every clock net at the slow corner. A net over 140 ps (145 ps in the last round) whose route is shorter than 400 um has its driver sized up. A longer one gets an ``sg13g2_buf_16`` halfway along its own route to its slowest pin, which takes the pins beyond that point, because the wire of such a route sets the slew and a larger driver barely moves it. The last round also repairs setup to +0.08 ns with the fill, against the +0.05 ns that the layout must keep with the fill at the slow corner.
 
 Every clock pin of a register, an SRAM or a clock gate, and every pin of the clock networks, the test clock mux and the forwarded clock, is held to 150 ps of slew at the slow corner in every mode, with the metal fill in the extraction. The kit's input pad drives no faster than 186 ps at the slow corner at any load, so the net from a clock pad's output to the input of its feed cell is held instead to the pad cell's own output transition at the slow corner, read from its Liberty table at the net's load and the pad's input slew, plus 10 ps for the wire.
 
