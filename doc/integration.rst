@@ -102,16 +102,16 @@ A model is timed with the hand-off SDC of its mode, changed in two places. The `
 
 The on-chip variation of the SDC is in the arcs. The layout tool writes each delay arc twice, the early group marked by an ``sdf_cond``, and applies the derates to its setup, hold and pulse width checks but not to its delay arcs or clock tree paths. The flow therefore scales every late delay and clock tree table by the late derate (1.05) and every early one by the early derate (0.95), and leaves the output slews as written. A design-wide derate at the level above must be set back to 1.0 on the model, early and late, for example with ``set_timing_derate -late 1.0 -cell_delay [get_lib_cells rosetown_slow_func/rosetown]``, or the model's delays are derated twice.
 
-``tx_clk`` leaves the model through an arc from the rising edge of ``core_clk``, which gives the forwarded clock its latency at the pin, rising and falling. The flow takes this arc from a second model written with ``tx_clk`` as a data output of ``core_clk``, because the layout tool writes no arc to the pin of a generated clock. The cell also holds a ``generated_clock`` group that names ``core_clk`` as master pin and the division of the mode. OpenROAD's timer does not create the clock from that group, so the ``create_generated_clock`` of the SDC is still needed, and the clock then takes its latency through the arc. The data and ``tx_clk`` share the first part of the ``core_clk`` tree, from which flat timing removes the derates as clock reconvergence pessimism. A model can't do that, so on the output bus in ``func`` and ``bist`` it reads worse than flat timing by up to 0.035 ns (slow), 0.020 ns (typical) and 0.013 ns (fast) on the release 1.5 layout, most of it that credit.
+``tx_clk`` leaves the model through an arc from the rising edge of ``core_clk``, which gives the forwarded clock its latency at the pin, rising and falling. The flow takes this arc from a second model written with ``tx_clk`` as a data output of ``core_clk``, because the layout tool writes no arc to the pin of a generated clock. The cell also holds a ``generated_clock`` group that names ``core_clk`` as master pin and the division of the mode. OpenROAD's timer does not create the clock from that group, so the ``create_generated_clock`` of the SDC is still needed, and the clock then takes its latency through the arc. The data and ``tx_clk`` share the first part of the ``core_clk`` tree, from which flat timing removes the derates as clock reconvergence pessimism. A model can't do that, so on the output bus in ``func`` and ``bist`` it reads worse than flat timing by up to 0.034 ns (slow), 0.020 ns (typical) and 0.013 ns (fast) on the release 1.6 layout, most of it that credit.
 
-``rst_n`` and ``tap_trst_n`` are bounded by the constraints to 6.451 ns from the pin, with the clock latency ignored and no hold check, because the release of ``rst_n`` passes a reset synchronizer and ``tap_trst_n`` is asynchronous to ``tap_tck``. No Liberty arc can hold a bound that ignores the latency inside the cell. The layout tool writes a setup arc for each reset against its clock at the model's pin (``core_clk`` rising, ``tap_tck`` on both edges) from the recovery checks of the flops that the reset clears, with the clock latency inside the die included, and no hold arc. A level above that applies the bound with ``-ignore_clock_latency`` to the model reads it optimistic by up to 2.28 ns. The bound is met inside the die, and its flat slack, given below, is the figure that stands for both pins. The arcs hold for what they express, the release timed against the clock at the pin, and a level above that releases a reset synchronously to its clock times it against them.
+``rst_n`` and ``tap_trst_n`` are bounded by the constraints to 6.451 ns from the pin, with the clock latency ignored and no hold check, because the release of ``rst_n`` passes a reset synchronizer and ``tap_trst_n`` is asynchronous to ``tap_tck``. No Liberty arc can hold a bound that ignores the latency inside the cell. The layout tool writes a setup arc for each reset against its clock at the model's pin (``core_clk`` rising, ``tap_tck`` on both edges) from the recovery checks of the flops that the reset clears, with the clock latency inside the die included, and no hold arc. A level above that applies the bound with ``-ignore_clock_latency`` to the model reads it optimistic by up to 2.41 ns. The bound is met inside the die, and its flat slack, given below, is the figure that stands for both pins. The arcs hold for what they express, the release timed against the clock at the pin, and a level above that releases a reset synchronously to its clock times it against them.
 
 Timing models against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make model_check`` times the final layout flat and each timing model alone, at every corner in each of the modes ``func``, ``shift`` and ``bist``, one session for each view, corner and mode. Flat timing reads the final database, sign-off's extraction scaled to the corner and the mode's constraints without the board's driving cell. The model is instanced as the one cell of a top with the same ports, under the same constraints changed as Timing models gives, with the derates set back to 1.0 on the model. At every port with an input or output delay the check takes the worst setup and hold slack over the paths that end at a timing check. It also takes the latency of ``tx_clk`` at its pin in ``func`` and ``bist`` (in ``shift`` the pin has an output delay of its own and is compared as a port), and times each reset once more as a recovery check against its clock at the pin. The check fails where a figure lies outside the pass bar, or where a port or a figure is timed in one view only.
 
-A model may read a figure at most 5 ps better than flat timing and at most 15 ps worse. Both figures are rounded to 1 ps, and the models' tables, interpolated at the board's 5 pF between their load points, give the flat delay of the output bus within 1 ps, so 5 ps is more than a sound model gains. On the worse side, the layout tool's late clock-to-output arcs lie up to 7 ps above flat timing at the slow corner (2 ps typical, 2 ps fast) on the release 1.5 layout, at the tables' own load points as well, against 7 ps on the layout that set the bar at twice that, rounded up, so that a later layout with a slower clock tree still passes. Where flat timing takes a clock reconvergence credit on a path, the worse side of the bar grows by that credit. A model that reads a port worse than flat timing costs the level above some margin and never hides a failing path, which is why the bar is wider on that side.
+A model may read a figure at most 5 ps better than flat timing and at most 15 ps worse. Both figures are rounded to 1 ps, and the models' tables, interpolated at the board's 5 pF between their load points, give the flat delay of the output bus within 1 ps, so 5 ps is more than a sound model gains. On the worse side, the layout tool's late clock-to-output arcs lie up to 7 ps above flat timing at the slow corner (2 ps typical, 2 ps fast) on the release 1.6 layout, at the tables' own load points as well, against 7 ps on the layout that set the bar at twice that, rounded up, so that a later layout with a slower clock tree still passes. Where flat timing takes a clock reconvergence credit on a path, the worse side of the bar grows by that credit. A model that reads a port worse than flat timing costs the level above some margin and never hides a failing path, which is why the bar is wider on that side.
 
 .. list-table:: Model against flat timing, largest difference of each kind (model minus flat, a negative value is pessimistic)
    :header-rows: 1
@@ -123,9 +123,9 @@ A model may read a figure at most 5 ps better than flat timing and at most 15 ps
      - Fast
    * - ``rx_data``, ``rx_ctrl``, ``tap_tdi``, ``tap_tms``, setup and hold
      - all
-     - +0.001 ns
      - 0.000 ns
      - +0.001 ns
+     - -0.001 ns
    * - ``scan_en``, setup and hold
      - ``shift``
      - 0.000 ns
@@ -138,7 +138,7 @@ A model may read a figure at most 5 ps better than flat timing and at most 15 ps
      - -0.002 ns
    * - ``tx_data``, ``tx_ctrl``, setup and hold
      - ``func``, ``bist``
-     - -0.035 ns
+     - -0.034 ns
      - -0.020 ns
      - -0.013 ns
    * - ``tx_data``, ``tx_ctrl``, ``tx_clk``, setup and hold
@@ -157,7 +157,7 @@ A model may read a figure at most 5 ps better than flat timing and at most 15 ps
      - 0.000 ns
      - 0.000 ns
 
-A later ``tx_clk`` latency is pessimistic, since the late latency times hold on the output bus. The figures in this table and the two below were made by ``make model_check`` on the release 1.5 layout.
+A later ``tx_clk`` latency is pessimistic, since the late latency times hold on the output bus. The figures in this table and the two below were made by ``make model_check`` on the release 1.6 layout.
 
 .. list-table:: Latency of ``tx_clk`` at its pin from the ``core_clk`` pin, flat timing with the derates
    :header-rows: 1
@@ -168,20 +168,20 @@ A later ``tx_clk`` latency is pessimistic, since the late latency times hold on 
      - Early rise
      - Early fall
    * - slow
-     - 7.604 ns
-     - 7.462 ns
-     - 6.876 ns
-     - 6.749 ns
+     - 7.744 ns
+     - 7.549 ns
+     - 7.003 ns
+     - 6.828 ns
    * - typical
-     - 4.662 ns
-     - 4.377 ns
-     - 4.215 ns
-     - 3.958 ns
+     - 4.706 ns
+     - 4.382 ns
+     - 4.255 ns
+     - 3.963 ns
    * - fast
-     - 3.204 ns
-     - 2.895 ns
-     - 2.897 ns
-     - 2.618 ns
+     - 3.194 ns
+     - 2.869 ns
+     - 2.887 ns
+     - 2.594 ns
 
 .. list-table:: Slack of the reset bounds, flat timing and as the model reads it, in every mode that times the pin
    :header-rows: 1
@@ -191,21 +191,21 @@ A later ``tx_clk`` latency is pessimistic, since the late latency times hold on 
      - Typical
      - Fast
    * - ``rst_n``, flat (stands)
-     - 4.215 ns
-     - 5.094 ns
-     - 5.583 ns
+     - 4.635 ns
+     - 5.344 ns
+     - 5.742 ns
    * - ``rst_n``, model
-     - 6.493 ns
-     - 6.519 ns
-     - 6.541 ns
+     - 7.048 ns
+     - 6.847 ns
+     - 6.746 ns
    * - ``tap_trst_n``, flat (stands)
-     - 2.683 ns
-     - 4.106 ns
-     - 4.936 ns
+     - 4.697 ns
+     - 5.370 ns
+     - 5.761 ns
    * - ``tap_trst_n``, model
-     - 3.846 ns
-     - 4.851 ns
-     - 5.438 ns
+     - 5.573 ns
+     - 5.921 ns
+     - 6.127 ns
 
 Die and pad ring
 ----------------
@@ -619,10 +619,10 @@ The items below are known and not mended in this release. None of them fails a c
      - Effect
      - What to do
    * - Timing models on the output bus in ``func`` and ``bist``
-     - the models keep the derates on the part of the ``core_clk`` tree that the data and ``tx_clk`` share, and read up to 0.035 ns worse than flat timing at release 1.5
+     - the models keep the derates on the part of the ``core_clk`` tree that the data and ``tx_clk`` share, and read up to 0.034 ns worse than flat timing at release 1.6
      - none; flat timing gives the margin back
    * - Timing models at ``rst_n`` and ``tap_trst_n``
-     - the bound from the pin that ignores the clock latency can't be carried by an arc, and the models read it up to 2.28 ns optimistic
+     - the bound from the pin that ignores the clock latency can't be carried by an arc, and the models read it up to 2.41 ns optimistic
      - use the flat slack of the bound, as Timing models gives
    * - Derates at the level above
      - the models carry the derates, and a design-wide derate applied to them counts twice
@@ -640,8 +640,8 @@ The items below are known and not mended in this release. None of them fails a c
      - OpenROAD and sign-off count each flop's unconditional internal power groups at full duty, the layout tool only outside the conditional ones. By the layout tool's figure the idle share is higher than the one given (14.60% against 13.35% at release 1.0; 11.31% at release 1.3 by OpenROAD's)
      - none; both lie within the 15% budget
    * - Metal fill and extraction
-     - the views' parasitics and sign-off's extraction hold no fill. Extracted as grounded metal, the fill (0.42 um from drawn metal on Metal1 to Metal3, 1.0 um on Metal4 and Metal5) takes the slow-corner setup slack from +0.115 to +0.017 ns and the register clock pin slew at the typical corner from 71.5 to 73.3 ps at release 1.5, and puts two clock pins over 150 ps at the slow corner (185.8 and 163.0 ps). Floating fill and crosstalk were not analysed
-     - keep 0.1 ns of the setup slack at the slow corner for the fill
+     - the views' parasitics and sign-off's extraction hold no fill. Extracted as grounded metal, the fill (0.42 um from drawn metal on Metal1 to Metal3, 1.0 um on Metal4 and Metal5) takes the slow-corner setup slack from +0.212 to +0.103 ns and the register clock pin slew at the typical corner from 71.7 to 72.8 ps at release 1.6, and the worst clock pin at the slow corner reads 139.9 ps with it. The last ECO round is timed with the fill of a draft stream. Floating fill and crosstalk were not analysed
+     - keep 0.11 ns of the setup slack at the slow corner for the fill
    * - DRC deck
      - the kit's extra rules were not run, as at every release of over 10,000 cells
      - none

@@ -365,4 +365,24 @@ One row for each run that decided something. WNS and TNS are setup at the slow c
      - not read
      - 0
      - 61.4%
-     - Release 1.5; SIGNOFF PASS, 29 checks; every own check passes
+     - Release 1.5; SIGNOFF PASS, 29 checks; own checks fill_timing and clock_slew fail
+   * - fill round on release 1.5's last ECO database, repeaters halfway along two clock routes, a hop driver sized up
+     - 8
+     - round timed on release 1.5's fill extraction, own stream, fill and extraction, slow corner read by the flow's scripts
+     - +0.074 with the fill
+     - 0
+     - not read
+     - not read
+     - not read
+     - not read
+     - Release 1.6; tree net 163.1 to 74.4 ps; hop behind sg13g2_buf_16 162.3 ps; repeater on a 1,109 um hop route 337.0 ps
+   * - release 1.6, recorded
+     - 8
+     - layout of 42842f0, sign-off with --record, own checks with fill timing and clock slew, views, capture report, timing simulations, reports, front-end hash
+     - +0.212
+     - 0
+     - +0.051
+     - not read
+     - 0
+     - 61.3%
+     - Release 1.6; SIGNOFF PASS, 29 checks; every own check passes (+0.103 ns with the fill, worst clock pin 139.9 ps)
