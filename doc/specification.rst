@@ -948,7 +948,7 @@ The testbench drives the pins of ``rosetown`` and checks every list, readback fr
    * - ``frames``
      - cut, gapped and overlong frames, invalid packets and address wrap
    * - ``back_to_back``
-     - spy state changes with slices directly behind the write, reads followed by 30 back-to-back slices or by part of a slice (each readback within 200 cycles), and 120 write packets back to back, at ``rx_clk`` exactly half of ``core_clk`` and 2% off either way, in playback too
+     - spy state changes with slices directly behind the write, reads followed by 30 back-to-back slices or by part of a slice (each readback within 200 cycles), and 120 write packets back to back, at ``rx_clk`` exactly half of ``core_clk`` and 2% off either way, in playback too; at the fast limit, four sweeps of 51 reads each directly followed by a write header (to another lane, a chip register, every lane and the read's own lane), the phase against ``core_clk`` stepped by 1/51 of a period so that two pairs of each sweep reach the FIFO head one core cycle apart, each read answered within 200 cycles with the value before the write
 
 The testbench takes the lane count from the define ``ROSETOWN_LANES`` where it is set, which the design's bench list leaves unset. ``make lane_runs`` runs ``back_to_back`` with it at every lane count from 4 to 12.
 
