@@ -173,5 +173,13 @@ Figures worse than release 1.5's, and why:
   clock nets spread 0.846 ns, with the latest 0.725 ns above the receive target (0.504 ns at release 1.5), and the
   step that balances them can only delay the others; it added 3 buffers (31 at release 1.5). The latest register is
   ``capture_data[44]``.
+- Register clock pin slew at the typical corner, 71.7 ps against 71.5 ps (150 ps allowed), at the clock pin of
+  ``g_lane[4].window_towers[6]`` behind a tree builder's leaf net. Not traced further.
+- Sign-off's static drop, 0.188% (2.25 mV) against 0.185% (2.22 mV), and the power report's current density at 1.25
+  times the peak, 25.7% against 19.8% of half the LEF limit, at a ``VSS`` Metal1 rail at (1440.5, 861.8) um beside the
+  list SRAM's west end; sign-off's currents give 38.0% against 39.4%. Not traced further.
+- The timing models' reading of the reset bound at ``rst_n`` lies up to 2.41 ns above the flat bound, against
+  2.28 ns. The model's arc includes the clock latency inside the die that the flat bound ignores, and both rose (flat
+  slack at the slow corner 4.635 ns against 4.215 ns); the flat figure stands, as the integration notes say.
 
 Not run for this release: the design review's other runs and a second seed of the testbench.

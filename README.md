@@ -69,7 +69,7 @@ Closed: a lane read followed in the next core cycle by a write header is answere
 
 Open (those that touch integration are also listed in the integration notes as known misses):
 
-- Figures worse than release 1.5's, each with its cause in the run record Release 1.6: the receive bus's port register skew, 0.332 ns against 0.321 ns, within its 0.5 ns limit.
+- Figures worse than release 1.5's, each in the run record Release 1.6 with its cause where it was traced: the receive bus's port register skew, 0.332 ns against 0.321 ns, the register clock pin slew at the typical corner, 71.7 ps against 71.5 ps, sign-off's static drop, 0.188% against 0.185%, and the power report's current density, 25.7% against 19.8%, each within its limit.
 - The timing models read the output bus pessimistic by the clock reconvergence credit that flat timing takes and a model can't, and the reset bounds at `rst_n` and `tap_trst_n`, which ignore the clock latency, can't be carried by an arc: a user times them by the flat figures that the integration notes give. The models' late clock-to-output arcs lie a few ps above flat timing for a cause not found, and their `IOVDD` voltage map reads the core voltage.
 - The spare grid is even over the free rows rather than denser over the logic, since the logic fills the free rows evenly and the 150 um reach already takes 94 groups.
 - The fill is extracted as grounded metal, the worse case the rules allow; floating fill and crosstalk are not analysed.
