@@ -99,7 +99,9 @@ segments on 40 trunk nets, 0 narrower), current density (38.0%), TopMetal2 spaci
 reset, scan shift, BIST, idle power (11.21%), ``fill_timing`` and ``clock_slew``. ``make handoff`` (1,293 model figures
 within the bar), ``make capture_report``, ``make power_reports`` and ``make timing_sims`` ran on the same build and
 passed. ``make front_end_hash`` gives 8f28a271da6a4f222ec023106b7edf33bc19a1919b9224443bc39b3c26b0762c for the stream's
-front-end layers.
+front-end layers. A clean clone of ``fdf32d6``, built at 7 threads beside the recorded build, gave the same databases
+and final DEF, and its release run (``make signoff SIGNOFF_ARGS="--release -j 7"``) ended in SIGNOFF PASS with 30
+checks, the record included, with every own check passing and the same figures.
 
 .. code-block:: text
 

@@ -378,7 +378,7 @@ One row for each run that decided something. WNS and TNS are setup at the slow c
      - Release 1.6; tree net 163.1 to 74.4 ps; hop behind sg13g2_buf_16 162.3 ps; repeater on a 1,109 um hop route 337.0 ps
    * - release 1.6, recorded
      - 8
-     - layout of 42842f0, sign-off with --record, own checks with fill timing and clock slew, views, capture report, timing simulations, reports, front-end hash
+     - layout of 42842f0, sign-off with --record, own checks with fill timing and clock slew, views, capture report, timing simulations, reports, front-end hash; clean clone built beside it, release run (SIGNOFF PASS, 30 checks)
      - +0.212
      - 0
      - +0.051

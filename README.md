@@ -6,7 +6,7 @@ Rosetown-TCAL is the tau energy calibrator and sorter chip of a Level-1 calorime
 
 ## Release 1.6
 
-Release 1.6 is the layout of commit `fdf32d6`, whose layout inputs last changed at `42842f0` (`fdf32d6` adds the sign-off record and the layout picture). Its recorded sign-off (`make signoff SIGNOFF_ARGS="--record -j 7"`, `runs/signoff.csv`) ended in **SIGNOFF PASS** (29 checks passed; frozen, rebuilt, levels, faults and record do not apply), and every own check of that `make signoff` passed: floorplan with utilization 61.3% of the 62% allowed, trunk width, current density, TopMetal2 spacing, spares, the simulation checks (reset, scan shift, BIST, idle power at 11.21%), the timing with the metal fill (+0.103 ns of setup at the slow corner with the fill, against +0.05 ns) and the clock slew at the slow corner with the fill (every pin within 150 ps, worst 139.9 ps). Release 1.6 is signed off, and `signoff/pending` is empty. `make handoff`, `make capture_report`, `make power_reports` and `make timing_sims` passed on the recorded build. The SHA-256 of the stream's front-end layers is 8f28a271da6a4f222ec023106b7edf33bc19a1919b9224443bc39b3c26b0762c (`make front_end_hash`). The runs are recorded in the run record Release 1.6.
+Release 1.6 is the layout of commit `fdf32d6`, whose layout inputs last changed at `42842f0` (`fdf32d6` adds the sign-off record and the layout picture). Its recorded sign-off (`make signoff SIGNOFF_ARGS="--record -j 7"`, `runs/signoff.csv`) ended in **SIGNOFF PASS** (29 checks passed; frozen, rebuilt, levels, faults and record do not apply), and every own check of that `make signoff` passed: floorplan with utilization 61.3% of the 62% allowed, trunk width, current density, TopMetal2 spacing, spares, the simulation checks (reset, scan shift, BIST, idle power at 11.21%), the timing with the metal fill (+0.103 ns of setup at the slow corner with the fill, against +0.05 ns) and the clock slew at the slow corner with the fill (every pin within 150 ps, worst 139.9 ps). Release 1.6 is signed off, and `signoff/pending` is empty. `make handoff`, `make capture_report`, `make power_reports` and `make timing_sims` passed on the recorded build. A clean clone of `fdf32d6`, built at 7 threads beside it, gave the same databases and final DEF, and its release run (`make signoff SIGNOFF_ARGS="--release -j 7"`) ended in **SIGNOFF PASS** with 30 checks, the record included, and every own check passed. The SHA-256 of the stream's front-end layers is 8f28a271da6a4f222ec023106b7edf33bc19a1919b9224443bc39b3c26b0762c (`make front_end_hash`). The runs are recorded in the run record Release 1.6.
 
 Release 1.6 differs from release 1.5 in its RTL and its flow. A read of a lane is no longer lost when a write header reaches the decoder in the next core cycle: a header now waits one cycle at the head of the FIFO while the decoder starts a lane read, so the read's strobe meets the select that it loaded (*Rosetown-TCAL specification*, Configuration, spy and readback). The testbench's `back_to_back` run sends such pairs at every phase against `core_clk` at the fast `rx_clk` limit; it fails on the release 1.5 RTL and passes at every lane count from 4 to 12. The clock distribution places its hop repeaters along a route that keeps clear of the SRAMs, the ECO rounds repair clock nets over the slew aim on extracted wires (a long route by a repeater halfway along it), and a third ECO round is timed with the metal fill of a draft stream, which closed the two own checks that release 1.5 missed.
 
@@ -20,7 +20,7 @@ Release 1.6 differs from release 1.5 in its RTL and its flow. A read of a lane i
 | 1.3 | `a299143` | 2026-12-27 | no | SIGNOFF PASS, 30 checks, release run from a clean clone; own check `floorplan.utilization` fails (listed) | Release 1.3 |
 | 1.4 | `5107a3a` | 2026-12-27 | no | SIGNOFF PASS, 30 checks, release run from a clean clone; own checks `trunk_width` and `floorplan.utilization` (62.4% against 62%) fail | Balanced gated branches, scan order by branch and one set of views |
 | 1.5 | `591c490` | 2026-12-28 | no | SIGNOFF PASS, 29 checks, recorded run; own checks `fill_timing` (+0.017 ns against +0.05 ns) and `clock_slew` (2 pins at 185.8 and 163.0 ps) fail | Release 1.5 |
-| 1.6 | `fdf32d6` | 2026-12-28 | yes | SIGNOFF PASS, 29 checks, recorded run; every own check passes | Release 1.6 |
+| 1.6 | `fdf32d6` | 2026-12-28 | yes | SIGNOFF PASS, 30 checks, release run from a clean clone; every own check passes | Release 1.6 |
 
 ## Targets and results
 
