@@ -217,18 +217,21 @@ The die is 2640 x 2640 um (6.97 mm2), with the core area starting 340 um inside 
 
    * - Distance from the die edge
      - Contents
-   * - 0 to 70 um
-     - seal ring, added when the layout is streamed
-   * - 70 to 140 um
+   * - 0 to 69.5 um
+     - seal ring, added when the layout is streamed (its metal 25 to 36.4 um from the die edge)
+   * - 69.5 to 139.5 um
      - bond pads of 70 x 70 um (``bondpad_70x70``), each centred on its I/O cell
-   * - 140 to 320 um
-     - I/O cells of 80 x 180 um on an 80 um pitch, and an ``sg13g2_Corner`` cell of 180 x 180 um at each corner
-   * - 320 to 340 um
+   * - 139.5 to 319.5 um
+     - I/O cells of 80 x 180 um on an 80 um pitch, 1 um I/O filler cells where two of them may not abut, and an
+       ``sg13g2_Corner`` cell of 180 x 180 um at each corner
+   * - 319.5 to 340 um
      - core supply ring on TopMetal1 and TopMetal2
    * - from 340 um
      - core, 1960 x 1960 um
 
-Each side has 25 pad slots between its corner cells. Slots are numbered from 0, west to east on the north and south sides and south to north on the west and east sides. The centre of slot ``k`` lies 360 + 80 ``k`` um from the die's west edge on the north and south sides and from its south edge on the west and east sides. Its bond pad is centred on the same line, 105 um from the die edge. The only empty slot, east slot 0, holds I/O filler cells.
+Each side has 25 pad slots between its corner cells, in 2001 um. Slots are numbered from 0, west to east on the north and south sides and south to north on the west and east sides. The centre of slot ``k`` lies 359.5 + 80 ``k`` um from the die's west edge on the north and south sides and from its south edge on the west and east sides, and 1 um further for each I/O filler between pads before it on its side; the tables give each centre. Its bond pad is centred on the same line, 104.5 um from the die edge.
+
+Where an ``sg13g2_IOPadIOVdd`` cell abuts another pad cell on its right, in the cells' own frame, which is the next slot on every side, the two cells' contacts and TopVia2 break the kit's contact space (Cnt.b) and TopVia2 space (TV2.b); so do two ``sg13g2_IOPadVdd`` cells, and an ``sg13g2_IOPadVdd`` cell with an ``sg13g2_IOPadIOVdd`` cell on its right. Such a pair has a 1 um I/O filler cell (``sg13g2_Filler200``) between its two cells, which carries the ring's supply rails. Here that is each IOVDD pad and the slot after it: south 16 and 17, west 11 and 12, north 11 and 12, east 1 and 2, and east 23 and 24. The only empty slot, east slot 0, is 79 um wide and holds I/O filler cells, so that the east side's two fillers fit.
 
 Signal inputs use ``sg13g2_IOPadIn`` and signal outputs ``sg13g2_IOPadOut16mA``. The supply pads are listed again by net under Supplies. The three clock inputs, ``tap_tck``, ``core_clk`` and ``rx_clk``, take south slots 11 to 13, the only south slots whose pads face standard-cell rows rather than a spy SRAM. Up to release 1.2, ``tap_tck`` and ``test_mode`` held each other's slots.
 
@@ -237,31 +240,31 @@ Signal inputs use ``sg13g2_IOPadIn`` and signal outputs ``sg13g2_IOPadOut16mA``.
    ====  ===========  ==============  =======================
    Slot  Centre (um)  Pad             Cell
    ====  ===========  ==============  =======================
-   0     360          ``rx_data[8]``  ``sg13g2_IOPadIn``
-   1     440          ``rx_data[7]``  ``sg13g2_IOPadIn``
-   2     520          ``rx_data[6]``  ``sg13g2_IOPadIn``
-   3     600          ``rx_data[5]``  ``sg13g2_IOPadIn``
-   4     680          ``rx_data[4]``  ``sg13g2_IOPadIn``
-   5     760          ``rx_data[3]``  ``sg13g2_IOPadIn``
-   6     840          ``rx_data[2]``  ``sg13g2_IOPadIn``
-   7     920          ``rx_data[1]``  ``sg13g2_IOPadIn``
-   8     1000         ``rx_data[0]``  ``sg13g2_IOPadIn``
-   9     1080         VDD             ``sg13g2_IOPadVdd``
-   10    1160         VSS             ``sg13g2_IOPadVss``
-   11    1240         ``tap_tck``     ``sg13g2_IOPadIn``
-   12    1320         ``core_clk``    ``sg13g2_IOPadIn``
-   13    1400         ``rx_clk``      ``sg13g2_IOPadIn``
-   14    1480         ``rst_n``       ``sg13g2_IOPadIn``
-   15    1560         ``scan_en``     ``sg13g2_IOPadIn``
-   16    1640         IOVDD           ``sg13g2_IOPadIOVdd``
-   17    1720         IOVSS           ``sg13g2_IOPadIOVss``
-   18    1800         ``tap_trst_n``  ``sg13g2_IOPadIn``
-   19    1880         ``test_mode``   ``sg13g2_IOPadIn``
-   20    1960         ``tap_tms``     ``sg13g2_IOPadIn``
-   21    2040         ``tap_tdi``     ``sg13g2_IOPadIn``
-   22    2120         ``tap_tdo``     ``sg13g2_IOPadOut16mA``
-   23    2200         VDD             ``sg13g2_IOPadVdd``
-   24    2280         VSS             ``sg13g2_IOPadVss``
+   0     359.5        ``rx_data[8]``  ``sg13g2_IOPadIn``
+   1     439.5        ``rx_data[7]``  ``sg13g2_IOPadIn``
+   2     519.5        ``rx_data[6]``  ``sg13g2_IOPadIn``
+   3     599.5        ``rx_data[5]``  ``sg13g2_IOPadIn``
+   4     679.5        ``rx_data[4]``  ``sg13g2_IOPadIn``
+   5     759.5        ``rx_data[3]``  ``sg13g2_IOPadIn``
+   6     839.5        ``rx_data[2]``  ``sg13g2_IOPadIn``
+   7     919.5        ``rx_data[1]``  ``sg13g2_IOPadIn``
+   8     999.5        ``rx_data[0]``  ``sg13g2_IOPadIn``
+   9     1079.5       VDD             ``sg13g2_IOPadVdd``
+   10    1159.5       VSS             ``sg13g2_IOPadVss``
+   11    1239.5       ``tap_tck``     ``sg13g2_IOPadIn``
+   12    1319.5       ``core_clk``    ``sg13g2_IOPadIn``
+   13    1399.5       ``rx_clk``      ``sg13g2_IOPadIn``
+   14    1479.5       ``rst_n``       ``sg13g2_IOPadIn``
+   15    1559.5       ``scan_en``     ``sg13g2_IOPadIn``
+   16    1639.5       IOVDD           ``sg13g2_IOPadIOVdd``
+   17    1720.5       IOVSS           ``sg13g2_IOPadIOVss``
+   18    1800.5       ``tap_trst_n``  ``sg13g2_IOPadIn``
+   19    1880.5       ``test_mode``   ``sg13g2_IOPadIn``
+   20    1960.5       ``tap_tms``     ``sg13g2_IOPadIn``
+   21    2040.5       ``tap_tdi``     ``sg13g2_IOPadIn``
+   22    2120.5       ``tap_tdo``     ``sg13g2_IOPadOut16mA``
+   23    2200.5       VDD             ``sg13g2_IOPadVdd``
+   24    2280.5       VSS             ``sg13g2_IOPadVss``
    ====  ===========  ==============  =======================
 
 .. table:: West side, south to north
@@ -269,31 +272,31 @@ Signal inputs use ``sg13g2_IOPadIn`` and signal outputs ``sg13g2_IOPadOut16mA``.
    ====  ===========  ===============  =======================
    Slot  Centre (um)  Pad              Cell
    ====  ===========  ===============  =======================
-   0     360          ``rx_data[9]``   ``sg13g2_IOPadIn``
-   1     440          ``rx_data[10]``  ``sg13g2_IOPadIn``
-   2     520          ``rx_data[11]``  ``sg13g2_IOPadIn``
-   3     600          ``rx_data[12]``  ``sg13g2_IOPadIn``
-   4     680          ``rx_data[13]``  ``sg13g2_IOPadIn``
-   5     760          ``rx_data[14]``  ``sg13g2_IOPadIn``
-   6     840          ``rx_data[15]``  ``sg13g2_IOPadIn``
-   7     920          ``rx_data[16]``  ``sg13g2_IOPadIn``
-   8     1000         ``rx_data[17]``  ``sg13g2_IOPadIn``
-   9     1080         ``rx_data[18]``  ``sg13g2_IOPadIn``
-   10    1160         ``rx_data[19]``  ``sg13g2_IOPadIn``
-   11    1240         IOVDD            ``sg13g2_IOPadIOVdd``
-   12    1320         VDD              ``sg13g2_IOPadVdd``
-   13    1400         VSS              ``sg13g2_IOPadVss``
-   14    1480         IOVSS            ``sg13g2_IOPadIOVss``
-   15    1560         ``rx_data[20]``  ``sg13g2_IOPadIn``
-   16    1640         ``rx_data[21]``  ``sg13g2_IOPadIn``
-   17    1720         ``rx_data[22]``  ``sg13g2_IOPadIn``
-   18    1800         ``rx_data[23]``  ``sg13g2_IOPadIn``
-   19    1880         ``rx_data[24]``  ``sg13g2_IOPadIn``
-   20    1960         ``rx_data[25]``  ``sg13g2_IOPadIn``
-   21    2040         ``rx_data[26]``  ``sg13g2_IOPadIn``
-   22    2120         ``rx_data[27]``  ``sg13g2_IOPadIn``
-   23    2200         ``rx_data[28]``  ``sg13g2_IOPadIn``
-   24    2280         ``rx_data[29]``  ``sg13g2_IOPadIn``
+   0     359.5        ``rx_data[9]``   ``sg13g2_IOPadIn``
+   1     439.5        ``rx_data[10]``  ``sg13g2_IOPadIn``
+   2     519.5        ``rx_data[11]``  ``sg13g2_IOPadIn``
+   3     599.5        ``rx_data[12]``  ``sg13g2_IOPadIn``
+   4     679.5        ``rx_data[13]``  ``sg13g2_IOPadIn``
+   5     759.5        ``rx_data[14]``  ``sg13g2_IOPadIn``
+   6     839.5        ``rx_data[15]``  ``sg13g2_IOPadIn``
+   7     919.5        ``rx_data[16]``  ``sg13g2_IOPadIn``
+   8     999.5        ``rx_data[17]``  ``sg13g2_IOPadIn``
+   9     1079.5       ``rx_data[18]``  ``sg13g2_IOPadIn``
+   10    1159.5       ``rx_data[19]``  ``sg13g2_IOPadIn``
+   11    1239.5       IOVDD            ``sg13g2_IOPadIOVdd``
+   12    1320.5       VDD              ``sg13g2_IOPadVdd``
+   13    1400.5       VSS              ``sg13g2_IOPadVss``
+   14    1480.5       IOVSS            ``sg13g2_IOPadIOVss``
+   15    1560.5       ``rx_data[20]``  ``sg13g2_IOPadIn``
+   16    1640.5       ``rx_data[21]``  ``sg13g2_IOPadIn``
+   17    1720.5       ``rx_data[22]``  ``sg13g2_IOPadIn``
+   18    1800.5       ``rx_data[23]``  ``sg13g2_IOPadIn``
+   19    1880.5       ``rx_data[24]``  ``sg13g2_IOPadIn``
+   20    1960.5       ``rx_data[25]``  ``sg13g2_IOPadIn``
+   21    2040.5       ``rx_data[26]``  ``sg13g2_IOPadIn``
+   22    2120.5       ``rx_data[27]``  ``sg13g2_IOPadIn``
+   23    2200.5       ``rx_data[28]``  ``sg13g2_IOPadIn``
+   24    2280.5       ``rx_data[29]``  ``sg13g2_IOPadIn``
    ====  ===========  ===============  =======================
 
 .. table:: North side, west to east
@@ -301,31 +304,31 @@ Signal inputs use ``sg13g2_IOPadIn`` and signal outputs ``sg13g2_IOPadOut16mA``.
    ====  ===========  ===============  =======================
    Slot  Centre (um)  Pad              Cell
    ====  ===========  ===============  =======================
-   0     360          ``rx_data[30]``  ``sg13g2_IOPadIn``
-   1     440          ``rx_data[31]``  ``sg13g2_IOPadIn``
-   2     520          ``rx_data[32]``  ``sg13g2_IOPadIn``
-   3     600          ``rx_data[33]``  ``sg13g2_IOPadIn``
-   4     680          ``rx_data[34]``  ``sg13g2_IOPadIn``
-   5     760          ``rx_data[35]``  ``sg13g2_IOPadIn``
-   6     840          ``rx_data[36]``  ``sg13g2_IOPadIn``
-   7     920          ``rx_data[37]``  ``sg13g2_IOPadIn``
-   8     1000         ``rx_data[38]``  ``sg13g2_IOPadIn``
-   9     1080         ``rx_data[39]``  ``sg13g2_IOPadIn``
-   10    1160         ``rx_data[40]``  ``sg13g2_IOPadIn``
-   11    1240         IOVDD            ``sg13g2_IOPadIOVdd``
-   12    1320         VDD              ``sg13g2_IOPadVdd``
-   13    1400         VSS              ``sg13g2_IOPadVss``
-   14    1480         IOVSS            ``sg13g2_IOPadIOVss``
-   15    1560         ``rx_ctrl[0]``   ``sg13g2_IOPadIn``
-   16    1640         ``rx_ctrl[1]``   ``sg13g2_IOPadIn``
-   17    1720         ``rx_ctrl[2]``   ``sg13g2_IOPadIn``
-   18    1800         ``rx_data[41]``  ``sg13g2_IOPadIn``
-   19    1880         ``rx_data[42]``  ``sg13g2_IOPadIn``
-   20    1960         ``rx_data[43]``  ``sg13g2_IOPadIn``
-   21    2040         ``rx_data[44]``  ``sg13g2_IOPadIn``
-   22    2120         ``rx_data[45]``  ``sg13g2_IOPadIn``
-   23    2200         ``rx_data[46]``  ``sg13g2_IOPadIn``
-   24    2280         ``rx_data[47]``  ``sg13g2_IOPadIn``
+   0     359.5        ``rx_data[30]``  ``sg13g2_IOPadIn``
+   1     439.5        ``rx_data[31]``  ``sg13g2_IOPadIn``
+   2     519.5        ``rx_data[32]``  ``sg13g2_IOPadIn``
+   3     599.5        ``rx_data[33]``  ``sg13g2_IOPadIn``
+   4     679.5        ``rx_data[34]``  ``sg13g2_IOPadIn``
+   5     759.5        ``rx_data[35]``  ``sg13g2_IOPadIn``
+   6     839.5        ``rx_data[36]``  ``sg13g2_IOPadIn``
+   7     919.5        ``rx_data[37]``  ``sg13g2_IOPadIn``
+   8     999.5        ``rx_data[38]``  ``sg13g2_IOPadIn``
+   9     1079.5       ``rx_data[39]``  ``sg13g2_IOPadIn``
+   10    1159.5       ``rx_data[40]``  ``sg13g2_IOPadIn``
+   11    1239.5       IOVDD            ``sg13g2_IOPadIOVdd``
+   12    1320.5       VDD              ``sg13g2_IOPadVdd``
+   13    1400.5       VSS              ``sg13g2_IOPadVss``
+   14    1480.5       IOVSS            ``sg13g2_IOPadIOVss``
+   15    1560.5       ``rx_ctrl[0]``   ``sg13g2_IOPadIn``
+   16    1640.5       ``rx_ctrl[1]``   ``sg13g2_IOPadIn``
+   17    1720.5       ``rx_ctrl[2]``   ``sg13g2_IOPadIn``
+   18    1800.5       ``rx_data[41]``  ``sg13g2_IOPadIn``
+   19    1880.5       ``rx_data[42]``  ``sg13g2_IOPadIn``
+   20    1960.5       ``rx_data[43]``  ``sg13g2_IOPadIn``
+   21    2040.5       ``rx_data[44]``  ``sg13g2_IOPadIn``
+   22    2120.5       ``rx_data[45]``  ``sg13g2_IOPadIn``
+   23    2200.5       ``rx_data[46]``  ``sg13g2_IOPadIn``
+   24    2280.5       ``rx_data[47]``  ``sg13g2_IOPadIn``
    ====  ===========  ===============  =======================
 
 .. table:: East side, south to north
@@ -333,31 +336,31 @@ Signal inputs use ``sg13g2_IOPadIn`` and signal outputs ``sg13g2_IOPadOut16mA``.
    ====  ===========  ===============  =======================
    Slot  Centre (um)  Pad              Cell
    ====  ===========  ===============  =======================
-   0     360          empty            I/O filler
-   1     440          IOVDD            ``sg13g2_IOPadIOVdd``
-   2     520          IOVSS            ``sg13g2_IOPadIOVss``
-   3     600          ``tx_data[0]``   ``sg13g2_IOPadOut16mA``
-   4     680          ``tx_data[1]``   ``sg13g2_IOPadOut16mA``
-   5     760          ``tx_data[2]``   ``sg13g2_IOPadOut16mA``
-   6     840          ``tx_data[3]``   ``sg13g2_IOPadOut16mA``
-   7     920          VDD              ``sg13g2_IOPadVdd``
-   8     1000         VSS              ``sg13g2_IOPadVss``
-   9     1080         ``tx_data[4]``   ``sg13g2_IOPadOut16mA``
-   10    1160         ``tx_data[5]``   ``sg13g2_IOPadOut16mA``
-   11    1240         ``tx_data[6]``   ``sg13g2_IOPadOut16mA``
-   12    1320         ``tx_clk``       ``sg13g2_IOPadOut16mA``
-   13    1400         ``tx_data[7]``   ``sg13g2_IOPadOut16mA``
-   14    1480         ``tx_data[8]``   ``sg13g2_IOPadOut16mA``
-   15    1560         ``tx_data[9]``   ``sg13g2_IOPadOut16mA``
-   16    1640         VDD              ``sg13g2_IOPadVdd``
-   17    1720         VSS              ``sg13g2_IOPadVss``
-   18    1800         ``tx_data[10]``  ``sg13g2_IOPadOut16mA``
-   19    1880         ``tx_data[11]``  ``sg13g2_IOPadOut16mA``
-   20    1960         ``tx_ctrl[0]``   ``sg13g2_IOPadOut16mA``
-   21    2040         ``tx_ctrl[1]``   ``sg13g2_IOPadOut16mA``
-   22    2120         ``tx_ctrl[2]``   ``sg13g2_IOPadOut16mA``
-   23    2200         IOVDD            ``sg13g2_IOPadIOVdd``
-   24    2280         IOVSS            ``sg13g2_IOPadIOVss``
+   0     359          empty            I/O filler
+   1     438.5        IOVDD            ``sg13g2_IOPadIOVdd``
+   2     519.5        IOVSS            ``sg13g2_IOPadIOVss``
+   3     599.5        ``tx_data[0]``   ``sg13g2_IOPadOut16mA``
+   4     679.5        ``tx_data[1]``   ``sg13g2_IOPadOut16mA``
+   5     759.5        ``tx_data[2]``   ``sg13g2_IOPadOut16mA``
+   6     839.5        ``tx_data[3]``   ``sg13g2_IOPadOut16mA``
+   7     919.5        VDD              ``sg13g2_IOPadVdd``
+   8     999.5        VSS              ``sg13g2_IOPadVss``
+   9     1079.5       ``tx_data[4]``   ``sg13g2_IOPadOut16mA``
+   10    1159.5       ``tx_data[5]``   ``sg13g2_IOPadOut16mA``
+   11    1239.5       ``tx_data[6]``   ``sg13g2_IOPadOut16mA``
+   12    1319.5       ``tx_clk``       ``sg13g2_IOPadOut16mA``
+   13    1399.5       ``tx_data[7]``   ``sg13g2_IOPadOut16mA``
+   14    1479.5       ``tx_data[8]``   ``sg13g2_IOPadOut16mA``
+   15    1559.5       ``tx_data[9]``   ``sg13g2_IOPadOut16mA``
+   16    1639.5       VDD              ``sg13g2_IOPadVdd``
+   17    1719.5       VSS              ``sg13g2_IOPadVss``
+   18    1799.5       ``tx_data[10]``  ``sg13g2_IOPadOut16mA``
+   19    1879.5       ``tx_data[11]``  ``sg13g2_IOPadOut16mA``
+   20    1959.5       ``tx_ctrl[0]``   ``sg13g2_IOPadOut16mA``
+   21    2039.5       ``tx_ctrl[1]``   ``sg13g2_IOPadOut16mA``
+   22    2119.5       ``tx_ctrl[2]``   ``sg13g2_IOPadOut16mA``
+   23    2199.5       IOVDD            ``sg13g2_IOPadIOVdd``
+   24    2280.5       IOVSS            ``sg13g2_IOPadIOVss``
    ====  ===========  ===============  =======================
 
 Supplies

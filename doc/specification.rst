@@ -548,7 +548,7 @@ The ungated part of the clock network, from each clock pad to the gates and to t
 Floorplan
 ---------
 
-The die is square and at most 2640 um a side (6.97 mm2). The kit's pad stack is 320 um deep, made of a 70 um seal-ring offset, a 70 um bond pad and a 180 um I/O cell. With a core ring of about 20 um the core starts 340 um inside the die edge.
+The die is square and at most 2640 um a side (6.97 mm2). The kit's pad stack is 319.5 um deep, made of a 69.5 um seal-ring offset, a 70 um bond pad and a 180 um I/O cell. With a core ring of about 20 um the core starts 340 um inside the die edge. The seal-ring offset is half a micron short of 70 um so that each side holds, besides its 25 pads, one 1 um I/O filler cell between two pads that may not abut (*Rosetown-TCAL integration notes*, Die and pad ring); the bond pads still keep 33 um from the seal ring's metal.
 
 .. list-table:: Outline
    :header-rows: 1
@@ -560,8 +560,8 @@ The die is square and at most 2640 um a side (6.97 mm2). The kit's pad stack is 
      - 2640 x 2640 um, 6.97 mm2
      - at most 7 mm2
    * - pad stack
-     - 320 um
-     - 70 + 70 + 180 um
+     - 319.5 um
+     - 69.5 + 70 + 180 um
    * - core edge from die edge
      - 340 um
      - pad stack and core ring
@@ -570,7 +570,7 @@ The die is square and at most 2640 um a side (6.97 mm2). The kit's pad stack is 
      - 2640 - 2 x 340 um
    * - pad slots a side
      - 25
-     - (2640 - 2 x 140 - 2 x 180) / 80 um, between the 180 um corner cells
+     - (2640 - 2 x 139.5 - 2 x 180 - 1) / 80 um, between the 180 um corner cells, with 1 um for an I/O filler
    * - macro area, ten lanes
      - 1.174 mm2
      - 10 x 0.0708 + 5 x 0.0932 mm2

@@ -5,7 +5,7 @@ link_design rosetown
 read_sdc $::env(ROOT)/constraints/func.sdc
 
 # die and core
-# the pad stack is 320 um deep (seal-ring offset 70, bond pad 70, I/O cell 180), and the core ring takes 20 um more
+# the pad stack is 319.5 um deep (seal-ring offset 69.5, bond pad 70, I/O cell 180), and the core edge lies 340 um in
 set die 2640.0
 set ring_depth 340.0
 initialize_floorplan -site CoreSite \
@@ -32,7 +32,9 @@ add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
 global_connect
 
 # pad ring
-set seal_ring_offset 70.0
+# The seal-ring offset leaves 1 um more than 25 pad slots between the corner cells of a side, for the I/O filler that
+# two of the kit's pads need between them where they would otherwise abut (below)
+set seal_ring_offset 69.5
 set bond_pad 70.0
 make_fake_io_site -name pad_site -width 1 -height 180
 make_fake_io_site -name corner_site -width 180 -height 180
@@ -59,6 +61,23 @@ proc pad_of {name} {
 # slow corner with its feed cell 170 um away past spy SRAM 3); test_mode, which is static, takes tap_tck's old slot
 set pad_pitch 80.0
 set first_slot [expr {$seal_ring_offset + $bond_pad + 180.0}]
+set row_length [expr {$die - 2 * $first_slot}]
+
+# Where these pads abut, the left one's edge breaks the kit's contact space (Cnt.b) or TopVia2 space (TV2.b) against
+# the right one's, left and right in the cells' own frame, which on every side is the slot order. The list is what the
+# kit's main deck found on each ordered pair of the ring's pad cells abutted; with a 1 um I/O filler between them it
+# found nothing. Such a pair gets the filler, and every slot after it on that side moves 1 um on; an empty slot gives up
+# what the side's 1 um of room can't hold
+set abutment_faults {
+    sg13g2_IOPadIOVdd {sg13g2_IOPadIn sg13g2_IOPadVdd sg13g2_IOPadVss sg13g2_IOPadIOVdd sg13g2_IOPadIOVss}
+    sg13g2_IOPadVdd {sg13g2_IOPadVdd sg13g2_IOPadIOVdd}
+}
+set spacer 1.0
+proc needs_spacer {left right} {
+    global abutment_faults
+    expr {[dict exists $abutment_faults $left] && $right in [dict get $abutment_faults $left]}
+}
+
 set sides {
     IO_SOUTH {
         rx_data[8] rx_data[7] rx_data[6] rx_data[5] rx_data[4] rx_data[3] rx_data[2] rx_data[1] rx_data[0]
@@ -98,14 +117,33 @@ set sides {
 }
 foreach {row names} $sides {
     if {[llength $names] != 25} { error "$row lists [llength $names] slots" }
-    set slot 0
-    foreach name $names {
-        if {$name ne "-"} {
-            set pad [pad_of $name]
-            place_pad -row $row -location [expr {$first_slot + $slot * $pad_pitch}] [$pad getName]
-        }
-        incr slot
+    set masters [lmap name $names { expr {$name eq "-" ? "-" : [[[pad_of $name] getMaster] getName]} }]
+    set spacers 0
+    foreach left [lrange $masters 0 end-1] right [lrange $masters 1 end] {
+        if {[needs_spacer $left $right]} { incr spacers }
     }
+    set empty_width $pad_pitch
+    set over [expr {25 * $pad_pitch + $spacers * $spacer - $row_length}]
+    if {$over > 0} {
+        set empty [llength [lsearch -all -exact $masters -]]
+        if {$empty == 0} {
+            error "$row needs $spacers fillers between pads and has room for [expr {$row_length - 25 * $pad_pitch}] um"
+        }
+        set empty_width [expr {$pad_pitch - double($over) / $empty}]
+    }
+    set location $first_slot
+    set previous -
+    foreach name $names master $masters {
+        if {$name eq "-"} {
+            set location [expr {$location + $empty_width}]
+        } else {
+            if {[needs_spacer $previous $master]} { set location [expr {$location + $spacer}] }
+            place_pad -row $row -location $location [[pad_of $name] getName]
+            set location [expr {$location + $pad_pitch}]
+        }
+        set previous $master
+    }
+    if {$location > $first_slot + $row_length + 1e-6} { error "$row ends at $location um" }
 }
 
 place_corners sg13g2_Corner
