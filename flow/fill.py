@@ -163,9 +163,10 @@ class Tiles(db.TileOutputReceiver):
 
 # free area per 200 um tile
 # Pieces narrower than 1 um go (MFil.a1), and a piece that still breaks width or space after two rounds of trimming
-# goes whole
+# goes whole. A marker between two corners is a pair of points, which the markers keep as a polygon only when grown
+# by a unit
 opening = "found = found.sized(-half).sized(half) & found;"
-checking = "found.width_check(width).polygons(0) + found.space_check(space).polygons(0);"
+checking = "found.width_check(width).polygons(1) + found.space_check(space).polygons(1);"
 trimming = f"""
     found = found - markers.extents.snapped(grid_step, grid_step).sized(space);
     {opening}
@@ -239,8 +240,12 @@ for number, layer in [(1, 8), (2, 10), (3, 30), (4, 50), (5, 67)]:
             box = polygon.bbox()
             if (dither[box.bottom // pitch % 4][box.left // pitch % 4] + 0.5) / 16 < share:
                 fill.insert(polygon)
+    # the whole layer's fill, the tiles joined, keeps the fill's width and space
+    faults = fill.width_check(width).count() + fill.space_check(space).count()
     top.shapes(layout.layer(layer, 22)).insert(fill)
     print(f"Metal{number} fill {fill.area() / micron ** 2 / 1e6:.3f} mm2 in {fill.count()} pieces, "
-          f"{off_grid} off the grid left out, {time.time() - started:.0f} s")
+          f"{off_grid} off the grid left out, {faults} width or space faults, {time.time() - started:.0f} s")
+    if faults:
+        sys.exit(1)
 
 layout.write(arguments.target)
