@@ -208,8 +208,11 @@ proc crowding {net layer box spacing near} {
 }
 
 # a straight segment's wide part, cut back from the metal that crowds it at either end
-# Returns the segment's ends and the wide part along its axis, or nothing where metal lies beside it or a narrow end
-# would be longer than the limit.
+# Metal beyond an end keeps the rule's spacing along the axis. Metal beside the segment that reaches past one of its
+# ends, such as a neighbour's wire along the driver's pin, keeps it corner to corner: the wide part starts where the
+# distance from the metal's end to the wide metal's corner reaches the spacing. Returns the segment's ends and the wide
+# part along its axis, or nothing where metal lies beside the middle of it or a narrow end would be longer than the
+# limit.
 proc cut_segment {segment half spacing shapes limit} {
     lassign $segment layer from to
     if {[lindex $from 0] != [lindex $to 0] && [lindex $from 1] != [lindex $to 1]} return
@@ -223,11 +226,19 @@ proc cut_segment {segment half spacing shapes limit} {
         lassign $shape owner shape_layer sx0 sy0 sx1 sy1
         set along [expr {$axis ? [list $sy0 $sy1] : [list $sx0 $sx1]}]
         set side [expr {$axis ? [list $sx0 $sx1] : [list $sy0 $sy1]}]
-        if {max(0, [lindex $side 0] - $cross - $half, $cross - $half - [lindex $side 1]) >= $spacing} continue
+        set gap [expr {max(0, [lindex $side 0] - $cross - $half, $cross - $half - [lindex $side 1])}]
+        if {$gap >= $spacing} continue
+        # on the 5 nm manufacturing grid
+        set grid [expr {round(0.005 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+        set reach [expr {$grid * round(ceil(sqrt(double($spacing) * $spacing - double($gap) * $gap) / $grid))}]
         if {[lindex $along 1] < $low} {
             set start [expr {max($start, [lindex $along 1] + $spacing + $half)}]
         } elseif {[lindex $along 0] > $high} {
             set end [expr {min($end, [lindex $along 0] - $spacing - $half)}]
+        } elseif {[lindex $along 0] <= $low && [lindex $along 1] < $high} {
+            set start [expr {max($start, [lindex $along 1] + $reach + $half)}]
+        } elseif {[lindex $along 1] >= $high && [lindex $along 0] > $low} {
+            set end [expr {min($end, [lindex $along 0] - $reach - $half)}]
         } else {
             return
         }
