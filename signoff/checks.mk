@@ -24,8 +24,10 @@ define own_check
 		exit $$status
 endef
 
-.PHONY: checks check_floorplan check_current_density check_tm2_spacing check_trunk_width check_spares
-checks: check_floorplan check_current_density check_tm2_spacing check_trunk_width check_spares
+.PHONY: checks check_floorplan check_current_density check_tm2_spacing check_trunk_width check_spares \
+	check_pad_ring_drc check_extra_rules
+checks: check_floorplan check_current_density check_tm2_spacing check_trunk_width check_spares check_pad_ring_drc \
+	check_extra_rules
 
 # utilization is read from the final layout, the other items from the placed design
 check_floorplan: $(ROUTED_DEF)
@@ -77,3 +79,32 @@ check_current_density:
 
 check_tm2_spacing:
 	@$(PIN) $(KLAYOUT_PYTHON) signoff/checks/tm2_spacing.py $(FINAL_GDS)
+
+# the kit's DRC decks where sign-off's DRC does not read: the main and extra rules on the pad ring cut out of the stream,
+# where the pads abut (sign-off takes the kit's pads as black boxes), and the extra rules on the whole die, which
+# sign-off leaves out on a die of this size
+KIT_DRC = $(PIN) $(KLAYOUT_PYTHON) signoff/checks/kit_drc.py
+check_pad_ring_drc:
+	@$(KIT_DRC) $(FINAL_GDS) --name pad_ring_drc --cut ring --deck main --deck extra --jobs $(THREADS) \
+		--work $(CHECKS_DIR)/pad_ring_drc
+
+check_extra_rules:
+	@$(KIT_DRC) $(FINAL_GDS) --name extra_rules --cut none --deck extra --jobs $(THREADS) \
+		--work $(CHECKS_DIR)/extra_rules
+
+# the decks' check must fail on two pads whose abutment breaks the kit's contact space, and pass with the kit's 1 um
+# I/O filler between them
+KIT_DRC_TEST_DIR ?= $(ROOT)/build/checks/kit_drc_test
+.PHONY: check_kit_drc_test
+check_kit_drc_test:
+	mkdir -p $(KIT_DRC_TEST_DIR)
+	$(PIN) $(KLAYOUT_PYTHON) tests/cases/pad_pair.py $(KIT_DRC_TEST_DIR)/abutted.gds sg13g2_IOPadIOVdd sg13g2_IOPadIOVss
+	$(PIN) $(KLAYOUT_PYTHON) tests/cases/pad_pair.py $(KIT_DRC_TEST_DIR)/spaced.gds sg13g2_IOPadIOVdd sg13g2_IOPadIOVss \
+		sg13g2_Filler200
+	$(KIT_DRC) $(KIT_DRC_TEST_DIR)/abutted.gds --name kit_drc_abutted --cut none --deck main --deck extra \
+		--jobs $(THREADS) --work $(KIT_DRC_TEST_DIR)/abutted > $(KIT_DRC_TEST_DIR)/abutted.log; \
+		status=$$?; cat $(KIT_DRC_TEST_DIR)/abutted.log; \
+		test $$status -eq 1 && grep -q "^CHECK kit_drc_abutted FAIL" $(KIT_DRC_TEST_DIR)/abutted.log && \
+			grep -q "^    main Cnt.b: " $(KIT_DRC_TEST_DIR)/abutted.log
+	$(KIT_DRC) $(KIT_DRC_TEST_DIR)/spaced.gds --name kit_drc_spaced --cut none --deck main --deck extra \
+		--jobs $(THREADS) --work $(KIT_DRC_TEST_DIR)/spaced

@@ -5,7 +5,7 @@ SIGNOFF_RUNS := build/signoff
 
 # every landing: function checks, the back-to-back run at every lane count, the flow through detailed routing, early
 # constraints, the floorplan targets and the clock gate proofs
-ci: ci-function lane_runs ci-flow ci-early check_floorplan_placed formal
+ci: ci-function lane_runs ci-flow ci-early check_floorplan_placed formal check_kit_drc_test
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_RUNS)/function

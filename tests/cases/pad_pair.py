@@ -1,0 +1,34 @@
+"""Two of the kit's I/O cells side by side in a top cell of their own, for the test of the own DRC check.
+
+pad_pair.py OUTPUT.gds LEFT RIGHT [FILLER]: LEFT and RIGHT abut, or stand either side of FILLER.
+"""
+import os
+import sys
+
+import klayout.db as db
+
+target, left, right = sys.argv[1:4]
+filler = sys.argv[4] if len(sys.argv) > 4 else None
+library = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref", "sg13g2_io", "gds",
+                       "sg13g2_io.gds")
+layout = db.Layout()
+layout.read(library)
+top = layout.create_cell("pad_pair")
+x = 0.0
+for name in [left] + ([filler] if filler else []) + [right]:
+    cell = layout.cell(name)
+    if cell is None:
+        print(f"no cell {name} in {library}")
+        sys.exit(1)
+    top.insert(db.DCellInstArray(cell.cell_index(), db.DTrans(x, 0.0)))
+    # the I/O cells' outline is their bounding box on the boundary layer, 189/4 in the kit's layout
+    boundary = layout.find_layer(189, 4)
+    width = cell.dbbox(boundary).width() if boundary is not None else 0.0
+    if width <= 0.0:
+        print(f"{name} has no boundary shape")
+        sys.exit(1)
+    x += width
+options = db.SaveLayoutOptions()
+options.select_cell(top.cell_index())
+layout.write(target, options)
+print(f"wrote {target}: {' | '.join([left] + ([filler] if filler else []) + [right])}, {x:g} um wide")
