@@ -93,18 +93,22 @@ check_extra_rules:
 		--work $(CHECKS_DIR)/extra_rules
 
 # the decks' check must fail on two pads whose abutment breaks the kit's contact space, and pass with the kit's 1 um
-# I/O filler between them
+# I/O filler between them and each with the kit's bond pad, whose own markers are noted
 KIT_DRC_TEST_DIR ?= $(ROOT)/build/checks/kit_drc_test
 .PHONY: check_kit_drc_test
 check_kit_drc_test:
 	mkdir -p $(KIT_DRC_TEST_DIR)
 	$(PIN) $(KLAYOUT_PYTHON) tests/cases/pad_pair.py $(KIT_DRC_TEST_DIR)/abutted.gds sg13g2_IOPadIOVdd sg13g2_IOPadIOVss
 	$(PIN) $(KLAYOUT_PYTHON) tests/cases/pad_pair.py $(KIT_DRC_TEST_DIR)/spaced.gds sg13g2_IOPadIOVdd sg13g2_IOPadIOVss \
-		sg13g2_Filler200
+		sg13g2_Filler200 --bond
 	$(KIT_DRC) $(KIT_DRC_TEST_DIR)/abutted.gds --name kit_drc_abutted --cut none --deck main --deck extra \
 		--jobs $(THREADS) --work $(KIT_DRC_TEST_DIR)/abutted > $(KIT_DRC_TEST_DIR)/abutted.log; \
 		status=$$?; cat $(KIT_DRC_TEST_DIR)/abutted.log; \
 		test $$status -eq 1 && grep -q "^CHECK kit_drc_abutted FAIL" $(KIT_DRC_TEST_DIR)/abutted.log && \
 			grep -q "^    main Cnt.b: " $(KIT_DRC_TEST_DIR)/abutted.log
 	$(KIT_DRC) $(KIT_DRC_TEST_DIR)/spaced.gds --name kit_drc_spaced --cut none --deck main --deck extra \
-		--jobs $(THREADS) --work $(KIT_DRC_TEST_DIR)/spaced
+		--jobs $(THREADS) --work $(KIT_DRC_TEST_DIR)/spaced > $(KIT_DRC_TEST_DIR)/spaced.log; \
+		status=$$?; cat $(KIT_DRC_TEST_DIR)/spaced.log; \
+		test $$status -eq 0 && grep -q "^CHECK kit_drc_spaced PASS" $(KIT_DRC_TEST_DIR)/spaced.log && \
+			grep -q "^    noted, not counted, the kit's bond pads on their I/O cells: .*Pad.kR" \
+				$(KIT_DRC_TEST_DIR)/spaced.log

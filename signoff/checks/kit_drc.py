@@ -2,15 +2,16 @@
 
 --cut ring   the pad ring: a frame from the die edge to DEPTH um inside it, so that the decks read the pads' own
              layouts where they abut one another, a filler or a corner cell (sign-off takes the kit's pads as black
-             boxes). Markers within MARGIN um of the frame's inner edge, where the cut ends the core's shapes, are
-             counted apart and not judged; that edge lies inside the core, which the whole-die run reads.
+             boxes).
 --cut none   the whole die, for the deck of extra rules that sign-off leaves out on a die of this size.
 
 The region is cut into parts of at most TILE um a side. Each part is streamed with BORDER um of its surroundings, and
-each deck runs on each part as the kit's runner starts it (deep mode, the kit's rule values), up to JOBS at a time.
-A part judges the markers whose centre lies in it, so a marker that the cut of a neighbour's border makes is left to
-the neighbour, which sees it whole; BORDER is wider than any rule's reach. A deck that ends without its report, a
-report that can't be read, or a run past the time-out fails the check.
+each deck runs on each part in flat mode, so that every marker comes at its place in the die, with the kit's rule
+values, up to JOBS at a time. A part judges the markers whose centre lies in it, so a marker that the cut of a
+neighbour's border makes is left to the neighbour, which sees it whole; BORDER is wider than any rule's reach. A
+marker that reaches a part's cut is one that no part sees whole, such as the seal ring's unbroken passivation ring
+(Seal.n), which the cut breaks; such markers are counted apart and printed, and sign-off's DRC reads the seal ring
+whole. A deck that ends without its report, a report that can't be read, or a run past the time-out fails the check.
 """
 import argparse
 import collections
@@ -35,7 +36,6 @@ parser.add_argument("--work", required=True)
 parser.add_argument("--cut", choices=("ring", "none"), required=True)
 parser.add_argument("--deck", action="append", choices=sorted(DECKS), required=True)
 parser.add_argument("--depth", type=float, default=345.0)
-parser.add_argument("--margin", type=float, default=6.0)
 parser.add_argument("--tile", type=float, default=700.0)
 parser.add_argument("--border", type=float, default=50.0)
 parser.add_argument("--jobs", type=int, default=4)
@@ -57,8 +57,9 @@ deck_folder = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2",
 for deck in arguments.deck:
     if not os.path.isfile(os.path.join(deck_folder, DECKS[deck])):
         fail(f"no deck {os.path.join(deck_folder, DECKS[deck])}")
-if arguments.border <= arguments.margin or arguments.tile <= 0:
-    fail("the border must be wider than the margin, and the tile positive")
+if arguments.border <= 0 or arguments.tile <= 0:
+    fail("the border and the tile must be positive")
+arguments.work = os.path.abspath(arguments.work)
 os.makedirs(arguments.work, exist_ok=True)
 
 layout = db.Layout()
@@ -83,7 +84,6 @@ def split(box):
                     box.bottom + (row + 1) * height) for row in range(rows) for column in range(columns)]
 
 
-inner = None
 if arguments.cut == "ring":
     # four strips that meet edge to edge: the south and north strips whole, the west and east strips between them
     depth = arguments.depth
@@ -114,12 +114,12 @@ for number, own in enumerate(owns):
         options = db.SaveLayoutOptions()
         options.select_cell(cell_index)
         layout.write(source, options)
-    parts.append((part, own, source))
+    parts.append((part, own, source, clip.to_dtype(layout.dbu)))
 
 # the decks, up to JOBS at a time
 jobs = []
 for deck in arguments.deck:
-    for part, own, source in parts:
+    for part, own, source, clip in parts:
         report = os.path.join(arguments.work, f"{part}_{deck}.lyrdb")
         log = os.path.join(arguments.work, f"{part}_{deck}.log")
         if not arguments.reuse:
@@ -127,13 +127,13 @@ for deck in arguments.deck:
                 if os.path.exists(stale):
                     os.remove(stale)
         variables = {"input": source, "topcell": part, "report": report, "log": log, "threads": arguments.threads,
-                     "run_mode": "deep"}
+                     "run_mode": "flat"}
         if deck == "main":
             variables["tables"] = "main"
         command = ["klayout", "-b", "-r", os.path.join(deck_folder, DECKS[deck])]
         for key, value in variables.items():
             command += ["-rd", f"{key}={value}"]
-        jobs.append({"deck": deck, "part": part, "own": own, "report": report, "command": command,
+        jobs.append({"deck": deck, "part": part, "own": own, "clip": clip, "report": report, "command": command,
                      "output": os.path.join(arguments.work, f"{part}_{deck}.out")})
 
 started = time.time()
@@ -163,12 +163,6 @@ while waiting or running:
 elapsed = time.time() - started
 
 # markers by rule, at their place in the die
-band = None
-if inner is not None:
-    band = db.DBox(inner.left - arguments.margin, inner.bottom - arguments.margin, inner.right + arguments.margin,
-                   inner.top + arguments.margin)
-
-
 def box_of(value):
     if value.is_box():
         return value.box()
@@ -181,23 +175,6 @@ def box_of(value):
     return None
 
 
-# In deep mode a deck reports a marker in the cell where it lies in every placement, in that cell's frame; the report
-# lists each cell's placements in its parent, up to the top
-def placements(database, cell_id, top_id, depth=0):
-    if cell_id == top_id:
-        return [db.DCplxTrans()]
-    cell = database.cell_by_id(cell_id)
-    found = []
-    for reference in cell.each_reference():
-        if depth > 50:
-            fail(f"the placements of cell {cell.qname()} nest too deep")
-        for above in placements(database, reference.parent_cell_id, top_id, depth + 1):
-            found.append(above * reference.trans)
-    if not found:
-        fail(f"a marker lies in cell {cell.qname()}, which the report places nowhere")
-    return found
-
-
 def inside(point, own):
     """half-open, but closed at the die's own right and top edges"""
     right = point.x < own.right or (own.right >= die.right and point.x <= own.right)
@@ -205,24 +182,36 @@ def inside(point, own):
     return own.left <= point.x and own.bottom <= point.y and right and upper
 
 
-# The kit's bond pad abuts its I/O cell with no exit metal, so each breaks the recommended exit length (Pad.fR); as
-# sign-off's DRC does, those markers within the exit length of a bond pad are counted apart, and printed
-exit_length = 7.0
+# The kit's bond pad, as the kit's flow places it against its I/O cell, breaks three of the kit's recommended rules by
+# itself: the exit length of its metal (Pad.fR), no TopVia2 under a pad (Pad.kR) and its space to the I/O cell's Activ
+# (Pad.d1R). As sign-off's DRC does for the first, such markers within reach of a bond pad are counted apart, and
+# printed
+KIT_PAD_RULES = ("Pad.fR", "Pad.kR", "Pad.d1R")
+reach = 12.0
 bond_pads = db.Region()
 for instance in top.each_inst():
     if instance.cell.name.startswith("bondpad"):
-        bond_pads.insert(instance.bbox().enlarged(round((exit_length + 0.5) / layout.dbu)))
+        bond_pads.insert(instance.bbox().enlarged(round(reach / layout.dbu)))
 bond_pads.merge()
 
 
 def at_bond_pad(rule, box):
-    return rule.startswith("Pad.fR") and not bond_pads.interacting(
+    return rule.startswith(KIT_PAD_RULES) and not bond_pads.interacting(
         db.Region(db.Box(box.to_itype(layout.dbu)))).is_empty()
+
+
+def at_cut(box, clip):
+    """whether the marker reaches a side of the part's stream that is a cut, not the die's edge"""
+    cuts = [clip.left > die.left and box.left <= clip.left + 0.001,
+            clip.right < die.right and box.right >= clip.right - 0.001,
+            clip.bottom > die.bottom and box.bottom <= clip.bottom + 0.001,
+            clip.top < die.top and box.top >= clip.top - 0.001]
+    return any(cuts)
 
 
 counted = collections.defaultdict(list)
 noted = collections.Counter()
-at_cut = 0
+cut = collections.Counter()
 for job in jobs:
     report = job["report"]
     if not os.path.isfile(report):
@@ -232,27 +221,24 @@ for job in jobs:
         database.load(report)
     except RuntimeError as error:
         fail(f"{report}: {error}")
-    top_ids = [cell.rdb_id() for cell in database.each_cell() if cell.name() == job["part"]]
-    if len(top_ids) != 1:
-        fail(f"{report} names the top cell {job['part']} {len(top_ids)} times")
     for item in database.each_item():
         rule = database.category_by_id(item.category_id()).name()
+        if database.cell_by_id(item.cell_id()).name() != job["part"]:
+            fail(f"{report}: a marker of {rule} lies in a cell, not at the top as flat mode gives it")
         boxes = [box for box in map(box_of, item.each_value()) if box is not None]
         if not boxes:
             fail(f"{report}: a marker of {rule} has no shape")
         box = boxes[0]
         for other in boxes[1:]:
             box += other
-        for trans in placements(database, item.cell_id(), top_ids[0]):
-            placed = trans * box
-            if not inside(placed.center(), job["own"]):
-                continue
-            if band is not None and band.overlaps(placed):
-                at_cut += 1
-            elif at_bond_pad(rule, placed):
-                noted[rule] += 1
-            else:
-                counted[(job["deck"], rule)].append(placed)
+        if not inside(box.center(), job["own"]):
+            continue
+        if at_cut(box, job["clip"]):
+            cut[rule] += 1
+        elif at_bond_pad(rule, box):
+            noted[rule] += 1
+        else:
+            counted[(job["deck"], rule)].append(box)
 
 markers = sum(len(found) for found in counted.values())
 for (deck, rule), found in sorted(counted.items()):
@@ -261,11 +247,13 @@ for (deck, rule), found in sorted(counted.items()):
     more = f" and {len(found) - arguments.listed} more" if len(found) > arguments.listed else ""
     print(f"    {deck} {rule}: {len(found)} at {places}{more}")
 if noted:
-    print("    noted, not counted, at the kit's bond pads: "
+    print("    noted, not counted, the kit's bond pads on their I/O cells: "
           + ", ".join(f"{rule} {count}" for rule, count in sorted(noted.items())))
+if cut:
+    print("    not judged, reaching a part's cut: " + ", ".join(f"{rule} {count}" for rule, count in sorted(cut.items())))
 decks = " and ".join(f"{deck} ({DECKS[deck]})" for deck in arguments.deck)
-apart = f"; {at_cut} at the cut's inner edge not judged" if band is not None else ""
-apart += f"; {sum(noted.values())} Pad.fR at the kit's bond pads noted" if noted else ""
+apart = f"; {sum(noted.values())} at the kit's bond pads noted" if noted else ""
+apart += f"; {sum(cut.values())} reaching a cut not judged" if cut else ""
 print(f"CHECK {name} {'PASS' if markers == 0 else 'FAIL'} {markers} markers "
       f"(the kit's {decks} rules on {region} in {len(parts)} parts, {len(counted)} rules broken{apart}; "
       f"{elapsed:.0f} s)")
