@@ -200,6 +200,21 @@ def at_bond_pad(rule, box):
         db.Region(db.Box(box.to_itype(layout.dbu)))).is_empty()
 
 
+def placed_once(database, cell, part, box, report, rule):
+    """A few rules report a marker in the cell that holds it even in flat mode; that is exact only for a cell placed
+    once, such as the seal ring, whose one placement the report gives"""
+    layout_cell = layout.cell(cell.name().split("$")[0])
+    placements = 0
+    if layout_cell is not None:
+        for instance in layout_cell.each_parent_inst():
+            if instance.parent_cell_index() == top.cell_index():
+                placements += instance.inst().size()
+    references = list(cell.each_reference())
+    if placements != 1 or len(references) != 1 or database.cell_by_id(references[0].parent_cell_id).name() != part:
+        fail(f"{report}: a marker of {rule} lies in cell {cell.qname()}, which the die places {placements} times")
+    return references[0].trans * box
+
+
 def at_cut(box, clip):
     """whether the marker reaches a side of the part's stream that is a cut, not the die's edge"""
     cuts = [clip.left > die.left and box.left <= clip.left + 0.001,
@@ -223,14 +238,15 @@ for job in jobs:
         fail(f"{report}: {error}")
     for item in database.each_item():
         rule = database.category_by_id(item.category_id()).name()
-        if database.cell_by_id(item.cell_id()).name() != job["part"]:
-            fail(f"{report}: a marker of {rule} lies in a cell, not at the top as flat mode gives it")
         boxes = [box for box in map(box_of, item.each_value()) if box is not None]
         if not boxes:
             fail(f"{report}: a marker of {rule} has no shape")
         box = boxes[0]
         for other in boxes[1:]:
             box += other
+        cell = database.cell_by_id(item.cell_id())
+        if cell.name() != job["part"]:
+            box = placed_once(database, cell, job["part"], box, report, rule)
         if not inside(box.center(), job["own"]):
             continue
         if at_cut(box, job["clip"]):
@@ -250,7 +266,8 @@ if noted:
     print("    noted, not counted, the kit's bond pads on their I/O cells: "
           + ", ".join(f"{rule} {count}" for rule, count in sorted(noted.items())))
 if cut:
-    print("    not judged, reaching a part's cut: " + ", ".join(f"{rule} {count}" for rule, count in sorted(cut.items())))
+    print("    not judged, reaching a part's cut: "
+          + ", ".join(f"{rule} {count}" for rule, count in sorted(cut.items())))
 decks = " and ".join(f"{deck} ({DECKS[deck]})" for deck in arguments.deck)
 apart = f"; {sum(noted.values())} at the kit's bond pads noted" if noted else ""
 apart += f"; {sum(cut.values())} reaching a cut not judged" if cut else ""
