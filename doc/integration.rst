@@ -62,7 +62,7 @@ The hand-off views are generated from the repository by make and are never commi
 
 The kit has no SRAM view at -40 C, so the fast corner reads the SRAMs' view characterized at -55 C.
 
-The build needs the kit under ``PDK_ROOT`` (default ``/opt/pdk``), the layout platform under ``FLOW_HOME`` (default ``/opt/orfs/flow``) and the tools listed in *Tools*. The make variable ``NUM_LANES`` must stay at 8 for the delivered chip. ``THREADS`` and ``CPUS`` set the thread count of each stage and the cores it is pinned to. Every stage writes its database, log and reports into ``build/flow/`` and is run again only when the content of its inputs changes, not when a file date moves.
+The build needs the kit under ``PDK_ROOT`` (default ``/opt/pdk``), the layout platform under ``FLOW_HOME`` (default ``/opt/orfs/flow``) and the tools listed in *Tools*. The make variable ``NUM_LANES`` must stay at 8 for the delivered chip. ``THREADS`` and ``CPUS`` set the thread count of each stage and the cores it is pinned to. Every stage writes its database, log and reports into ``build/flow/`` and is run again only when the content of its inputs changes, not when a file date moves, with one exception: the extraction of a routed or ECO database runs again when the database or the extraction script is newer, and its date line then makes the ECO rounds after it run again, with the same result.
 
 .. list-table:: Make targets
    :header-rows: 1
@@ -96,22 +96,22 @@ Every view is written from the database of the last ECO stage, or from the strea
 Timing models
 ~~~~~~~~~~~~~
 
-A timing model holds the die as one Liberty cell, ``rosetown``, at one corner. Mode ``shift`` has a model of its own, with the shift clock, ``tx_clk`` divided by 1 and ``scan_en`` timed. Mode ``bist`` has the pin settings, clocks and port budgets of ``func`` and is timed with the ``func`` model. The layout tool wrote the same arcs for both modes at every corner of the release layout, and the model check holds the ``func`` model to flat timing in mode ``bist``.
+A timing model holds the die as one Liberty cell, ``rosetown``, at one corner. Mode ``shift`` has a model of its own, with the shift clock, ``tx_clk`` divided by 1 and ``scan_en`` timed. Mode ``bist`` has the pin settings, clocks and port budgets of ``func`` and is timed with the ``func`` model. When the models were set up, the layout tool wrote the same arcs for both modes at every corner; no ``bist`` model is written for a release, and the model check holds the ``func`` model to flat timing in mode ``bist``.
 
 A model is timed with the hand-off SDC of its mode, changed in two places. The ``tx_clk`` generated clock is created on the ``tx_clk`` pin of the model instance instead of ``u_core.u_tx.u_tx_clock_buffer.u_cell/X``, and in ``func`` the ``set_case_analysis`` on the SRAMs' ``A_BIST_MEN`` pins is left out, because those pins are inside the model.
 
 The on-chip variation of the SDC is in the arcs. The layout tool writes each delay arc twice, the early group marked by an ``sdf_cond``, and applies the derates to its setup, hold and pulse width checks but not to its delay arcs or clock tree paths. The flow therefore scales every late delay and clock tree table by the late derate (1.05) and every early one by the early derate (0.95), and leaves the output slews as written. A design-wide derate at the level above must be set back to 1.0 on the model, early and late, for example with ``set_timing_derate -late 1.0 -cell_delay [get_lib_cells rosetown_slow_func/rosetown]``, or the model's delays are derated twice.
 
-``tx_clk`` leaves the model through an arc from the rising edge of ``core_clk``, which gives the forwarded clock its latency at the pin, rising and falling. The flow takes this arc from a second model written with ``tx_clk`` as a data output of ``core_clk``, because the layout tool writes no arc to the pin of a generated clock. The cell also holds a ``generated_clock`` group that names ``core_clk`` as master pin and the division of the mode. OpenROAD's timer does not create the clock from that group, so the ``create_generated_clock`` of the SDC is still needed, and the clock then takes its latency through the arc. The data and ``tx_clk`` share the first part of the ``core_clk`` tree, from which flat timing removes the derates as clock reconvergence pessimism. A model can't do that, so on the output bus in ``func`` and ``bist`` it reads worse than flat timing by up to 0.034 ns (slow), 0.020 ns (typical) and 0.013 ns (fast) on the release 1.6 layout, most of it that credit.
+``tx_clk`` leaves the model through an arc from the rising edge of ``core_clk``, which gives the forwarded clock its latency at the pin, rising and falling. The flow takes this arc from a second model written with ``tx_clk`` as a data output of ``core_clk``, because the layout tool writes no arc to the pin of a generated clock. The cell also holds a ``generated_clock`` group that names ``core_clk`` as master pin and the division of the mode. OpenROAD's timer does not create the clock from that group, so the ``create_generated_clock`` of the SDC is still needed, and the clock then takes its latency through the arc. The data and ``tx_clk`` share the first part of the ``core_clk`` tree, from which flat timing removes the derates as clock reconvergence pessimism. A model can't do that, so on the output bus in ``func`` and ``bist`` it reads worse than flat timing by up to 0.034 ns (slow), 0.020 ns (typical) and 0.013 ns (fast) on the release 1.7 layout, most of it that credit.
 
-``rst_n`` and ``tap_trst_n`` are bounded by the constraints to 6.451 ns from the pin, with the clock latency ignored and no hold check, because the release of ``rst_n`` passes a reset synchronizer and ``tap_trst_n`` is asynchronous to ``tap_tck``. No Liberty arc can hold a bound that ignores the latency inside the cell. The layout tool writes a setup arc for each reset against its clock at the model's pin (``core_clk`` rising, ``tap_tck`` on both edges) from the recovery checks of the flops that the reset clears, with the clock latency inside the die included, and no hold arc. A level above that applies the bound with ``-ignore_clock_latency`` to the model reads it optimistic by up to 2.41 ns. The bound is met inside the die, and its flat slack, given below, is the figure that stands for both pins. The arcs hold for what they express, the release timed against the clock at the pin, and a level above that releases a reset synchronously to its clock times it against them.
+``rst_n`` and ``tap_trst_n`` are bounded by the constraints to 6.451 ns from the pin, with the clock latency ignored and no hold check, because the release of ``rst_n`` passes a reset synchronizer and ``tap_trst_n`` is asynchronous to ``tap_tck``. No Liberty arc can hold a bound that ignores the latency inside the cell. The layout tool writes a setup arc for each reset against its clock at the model's pin (``core_clk`` rising, ``tap_tck`` on both edges) from the recovery checks of the flops that the reset clears, with the clock latency inside the die included, and no hold arc. A level above that applies the bound with ``-ignore_clock_latency`` to the model reads it optimistic by up to 2.78 ns. The bound is met inside the die, and its flat slack, given below, is the figure that stands for both pins. The arcs hold for what they express, the release timed against the clock at the pin, and a level above that releases a reset synchronously to its clock times it against them.
 
 Timing models against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make model_check`` times the final layout flat and each timing model alone, at every corner in each of the modes ``func``, ``shift`` and ``bist``, one session for each view, corner and mode. Flat timing reads the final database, sign-off's extraction scaled to the corner and the mode's constraints without the board's driving cell. The model is instanced as the one cell of a top with the same ports, under the same constraints changed as Timing models gives, with the derates set back to 1.0 on the model. At every port with an input or output delay the check takes the worst setup and hold slack over the paths that end at a timing check. It also takes the latency of ``tx_clk`` at its pin in ``func`` and ``bist`` (in ``shift`` the pin has an output delay of its own and is compared as a port), and times each reset once more as a recovery check against its clock at the pin. The check fails where a figure lies outside the pass bar, or where a port or a figure is timed in one view only.
 
-A model may read a figure at most 5 ps better than flat timing and at most 15 ps worse. Both figures are rounded to 1 ps, and the models' tables, interpolated at the board's 5 pF between their load points, give the flat delay of the output bus within 1 ps, so 5 ps is more than a sound model gains. On the worse side, the layout tool's late clock-to-output arcs lie up to 7 ps above flat timing at the slow corner (2 ps typical, 2 ps fast) on the release 1.6 layout, at the tables' own load points as well, against 7 ps on the layout that set the bar at twice that, rounded up, so that a later layout with a slower clock tree still passes. Where flat timing takes a clock reconvergence credit on a path, the worse side of the bar grows by that credit. A model that reads a port worse than flat timing costs the level above some margin and never hides a failing path, which is why the bar is wider on that side.
+A model may read a figure at most 5 ps better than flat timing and at most 15 ps worse. Both figures are rounded to 1 ps, and the models' tables, interpolated at the board's 5 pF between their load points, give the flat delay of the output bus within 1 ps, so 5 ps is more than a sound model gains. On the worse side, the layout tool's late clock-to-output arcs lie up to 8 ps above flat timing at the slow corner (2 ps typical, 2 ps fast) on the release 1.7 layout, at the tables' own load points as well, against 7 ps on the layout that set the bar at twice that, rounded up, so that a later layout with a slower clock tree still passes. Where flat timing takes a clock reconvergence credit on a path, the worse side of the bar grows by that credit. A model that reads a port worse than flat timing costs the level above some margin and never hides a failing path, which is why the bar is wider on that side.
 
 .. list-table:: Model against flat timing, largest difference of each kind (model minus flat, a negative value is pessimistic)
    :header-rows: 1
@@ -124,8 +124,8 @@ A model may read a figure at most 5 ps better than flat timing and at most 15 ps
    * - ``rx_data``, ``rx_ctrl``, ``tap_tdi``, ``tap_tms``, setup and hold
      - all
      - 0.000 ns
+     - 0.000 ns
      - +0.001 ns
-     - -0.001 ns
    * - ``scan_en``, setup and hold
      - ``shift``
      - 0.000 ns
@@ -148,7 +148,7 @@ A model may read a figure at most 5 ps better than flat timing and at most 15 ps
      - -0.002 ns
    * - ``tx_clk`` latency, late and early
      - ``func``, ``bist``
-     - +0.007 ns, -0.002 ns
+     - +0.008 ns, -0.002 ns
      - +0.002 ns, -0.002 ns
      - +0.002 ns, -0.001 ns
    * - ``rst_n``, ``tap_trst_n`` as recovery checks
@@ -157,7 +157,7 @@ A model may read a figure at most 5 ps better than flat timing and at most 15 ps
      - 0.000 ns
      - 0.000 ns
 
-A later ``tx_clk`` latency is pessimistic, since the late latency times hold on the output bus. The figures in this table and the two below were made by ``make model_check`` on the release 1.6 layout.
+A later ``tx_clk`` latency is pessimistic, since the late latency times hold on the output bus. The figures in this table and the two below were made by ``make model_check`` on the release 1.7 layout.
 
 .. list-table:: Latency of ``tx_clk`` at its pin from the ``core_clk`` pin, flat timing with the derates
    :header-rows: 1
@@ -168,20 +168,20 @@ A later ``tx_clk`` latency is pessimistic, since the late latency times hold on 
      - Early rise
      - Early fall
    * - slow
-     - 7.744 ns
-     - 7.549 ns
-     - 7.003 ns
-     - 6.828 ns
+     - 8.113 ns
+     - 7.914 ns
+     - 7.337 ns
+     - 7.159 ns
    * - typical
-     - 4.706 ns
-     - 4.382 ns
-     - 4.255 ns
-     - 3.963 ns
+     - 4.942 ns
+     - 4.617 ns
+     - 4.468 ns
+     - 4.175 ns
    * - fast
-     - 3.194 ns
-     - 2.869 ns
-     - 2.887 ns
-     - 2.594 ns
+     - 3.360 ns
+     - 3.035 ns
+     - 3.038 ns
+     - 2.744 ns
 
 .. list-table:: Slack of the reset bounds, flat timing and as the model reads it, in every mode that times the pin
    :header-rows: 1
@@ -191,21 +191,21 @@ A later ``tx_clk`` latency is pessimistic, since the late latency times hold on 
      - Typical
      - Fast
    * - ``rst_n``, flat (stands)
-     - 4.635 ns
-     - 5.344 ns
-     - 5.742 ns
+     - 5.295 ns
+     - 5.739 ns
+     - 5.994 ns
    * - ``rst_n``, model
-     - 7.048 ns
-     - 6.847 ns
-     - 6.746 ns
+     - 8.072 ns
+     - 7.471 ns
+     - 7.155 ns
    * - ``tap_trst_n``, flat (stands)
-     - 4.697 ns
-     - 5.370 ns
-     - 5.761 ns
+     - 4.536 ns
+     - 5.268 ns
+     - 5.695 ns
    * - ``tap_trst_n``, model
-     - 5.573 ns
-     - 5.921 ns
-     - 6.127 ns
+     - 5.402 ns
+     - 5.811 ns
+     - 6.053 ns
 
 Die and pad ring
 ----------------
@@ -622,10 +622,10 @@ The items below are known and not mended in this release. None of them fails a c
      - Effect
      - What to do
    * - Timing models on the output bus in ``func`` and ``bist``
-     - the models keep the derates on the part of the ``core_clk`` tree that the data and ``tx_clk`` share, and read up to 0.034 ns worse than flat timing at release 1.6
+     - the models keep the derates on the part of the ``core_clk`` tree that the data and ``tx_clk`` share, and read up to 0.034 ns worse than flat timing at release 1.7
      - none; flat timing gives the margin back
    * - Timing models at ``rst_n`` and ``tap_trst_n``
-     - the bound from the pin that ignores the clock latency can't be carried by an arc, and the models read it up to 2.41 ns optimistic
+     - the bound from the pin that ignores the clock latency can't be carried by an arc, and the models read it up to 2.78 ns optimistic
      - use the flat slack of the bound, as Timing models gives
    * - Derates at the level above
      - the models carry the derates, and a design-wide derate applied to them counts twice
@@ -634,7 +634,7 @@ The items below are known and not mended in this release. None of them fails a c
      - gate-level runs with them are not a timing sign-off
      - use static timing for sign-off
    * - SRAM read registers in the scan capture simulation
-     - the simulation with layout delays matches the zero-delay netlist at both corners in every flop but the 704 SRAM read-data registers, whose captures depend on the SRAM model's checks of random BIST-port data. Their capture paths are timed in ``shift`` (hold at least 1.6 ns)
+     - the simulation with layout delays matches the zero-delay netlist at both corners in every flop but the 704 SRAM read-data registers, whose captures depend on the SRAM model's checks of random BIST-port data. Their capture paths are timed in ``shift`` (hold +1.588 ns at the fast corner at release 1.7)
      - mask these registers in the pattern set
    * - SRAM power
      - an estimate from the Liberty models, which weight an access by independent enable duties. Counting every enabled cycle as an access gives at most 1.84 mW instead of 0.06 mW at the peak
@@ -643,11 +643,14 @@ The items below are known and not mended in this release. None of them fails a c
      - OpenROAD and sign-off count each flop's unconditional internal power groups at full duty, the layout tool only outside the conditional ones. By the layout tool's figure the idle share is higher than the one given (14.60% against 13.35% at release 1.0; 11.31% at release 1.3 by OpenROAD's)
      - none; both lie within the 15% budget
    * - Metal fill and extraction
-     - the views' parasitics and sign-off's extraction hold no fill. Extracted as grounded metal, the fill (0.42 um from drawn metal on Metal1 to Metal3, 1.0 um on Metal4 and Metal5) takes the slow-corner setup slack from +0.212 to +0.103 ns and the register clock pin slew at the typical corner from 71.7 to 72.8 ps at release 1.6, and the worst clock pin at the slow corner reads 139.9 ps with it. The last ECO round is timed with the fill of a draft stream. Floating fill and crosstalk were not analysed
-     - keep 0.11 ns of the setup slack at the slow corner for the fill
-   * - DRC deck
-     - the kit's extra rules were not run, as at every release of over 10,000 cells
+     - the views' parasitics and sign-off's extraction hold no fill. Extracted as grounded metal, the fill (0.42 um from drawn metal on Metal1 to Metal3, 1.0 um on Metal4 and Metal5) takes the slow-corner setup slack from +0.162 to +0.082 ns and the register clock pin slew at the typical corner from 86.7 to 88.4 ps at release 1.7, and the worst clock pin at the slow corner reads 139.4 ps with it. The last ECO round is timed with the fill of a draft stream. Floating fill and crosstalk were not analysed
+     - keep 0.08 ns of the setup slack at the slow corner for the fill
+   * - DRC decks
+     - sign-off's DRC takes the kit's pads as black boxes and leaves out the kit's extra rules on a design of over 10,000 cells. The own checks run the main and extra decks on the pad ring cut out of the stream and the extra deck on the whole die, each in parts of at most 700 um with 50 um of their surroundings; a marker that reaches a part's cut is not judged (on the ring, 14 markers of the seal ring's passivation ring, which sign-off's DRC reads whole)
      - none
+   * - The kit's bond pads
+     - the kit's ``bondpad_70x70`` on its I/O cell breaks three of the kit's recommended rules by itself: exit length (Pad.fR), no TopVia2 under the pad (Pad.kR) and the pad's space to the I/O cell's Activ (Pad.d1R); 1,118, 14,256 and 119 markers on the ring at release 1.7, noted apart by the own checks, the first also by sign-off's DRC
+     - none; the markers lie in the kit's own bond pad and I/O cells
 
 Results and reports
 -------------------
@@ -683,5 +686,7 @@ Figures that depend on a run are not repeated here. Each is read from the report
      - ``make capture_report``, in ``build/reports/capture/``
    * - timing, clock pin slew, slew and load with the metal fill in the extraction
      - ``make fill_timing``, ``build/reports/fill/fill_timing.rpt``
+   * - the kit's main and extra DRC decks on the pad ring, the extra deck on the whole die
+     - ``make check_pad_ring_drc`` and ``make check_extra_rules``, with each part's reports in ``build/checks/pad_ring_drc/`` and ``extra_rules/``
    * - stage, slack, overflow, DRC count and area of each layout run
      - the run table in ``runs/``

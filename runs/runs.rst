@@ -386,3 +386,33 @@ One row for each run that decided something. WNS and TNS are setup at the slow c
      - 0
      - 61.3%
      - Release 1.6; SIGNOFF PASS, 29 checks; every own check passes (+0.103 ns with the fill, worst clock pin 139.9 ps)
+   * - release 1.6's stream, rebuilt from b01ebd1, through the kit's decks
+     - 8
+     - pad ring cut out of the stream, main and extra decks in flat mode; the extra deck on the part around the fill notch; each ordered pair of pad cells abutted, main deck
+     - +0.212 (release 1.6)
+     - 0
+     - +0.051
+     - not read
+     - pad ring: Cnt.b 289, TV2.b 44; the part: M2Fil.a1 at (1406.383, 1141.560)
+     - 61.3%
+     - Release 1.7; IOVDD before any pad and two VDD pads may not abut; a 1 um I/O filler clears every pair
+   * - first layout of the new pad ring
+     - 8
+     - layout through the ECO rounds with the fillers between pads and the seal ring 69.5 um from the die edge
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - Release 1.7; own check trunk_width fails on a 2.31 um narrow step of core_clock33653 beside another net's wire; the taper cut-back then kept spacing corner to corner (0.70 um)
+   * - release 1.7, recorded
+     - 8
+     - layout of f9a935c, sign-off with --record, own checks with the kit's decks on the pad ring and the whole die, fill timing and clock slew, views, capture report, timing simulations, reports, front-end hash
+     - +0.162
+     - 0
+     - +0.055
+     - not read
+     - 0; own checks 0 markers on the ring and the die
+     - 60.8%
+     - Release 1.7; SIGNOFF PASS, 29 checks; every own check passes (+0.082 ns with the fill, worst clock pin 139.4 ps)
